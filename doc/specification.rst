@@ -589,3 +589,31 @@ Special cases
    * - a channel whose stable timing phase lies half a symbol from the reset
      - the timing loop starts at the detector's unstable point and can take
        about 1,000 samples to leave it
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 9eda4df, the last change to ``rtl/``: it
+pipelines the long paths that placement found. The first whole pass (run
+signoff-first-pass) reached GDS and a sign-off verdict from it, with the bench,
+coverage, mutants, equivalence and crossings passing, and no report, review
+finding or failing test since has called for an RTL change. The die outline
+that the 53% starting utilization gave is fixed with it: a die of 301.27 x
+153.36 um around a core of 296.95 x 149.04 um.
+
+A later change to ``rtl/`` or ``models/`` names its reason (a report, a design
+review finding or a failing test) in its commit message and in this section,
+and is followed by a whole sign-off run. Changes since the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - cfd3e90
+     - register-file simulation model (``models/``, not the RTL): the
+       collision check between its two ports is armed only after both have
+       been idle on one edge
+     - gate simulation of the first pass failed every run from the all-ones
+       start on that check, before reset

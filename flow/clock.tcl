@@ -183,6 +183,26 @@ proc attach_macro_clock_pins {detached lead_ps} {
     }
     estimate_parasitics -placement
 
+    # The feeds step by about one tree level, so a pin still early by more than half a buffer's delay gets
+    # a second buffer in series beside the macro.
+    set trimmed 0
+    foreach entry $buffers {
+        lassign $entry buffer iterm pin_x pin_y
+        set early [expr {$target - [clock_pin_arrival [iterm_name $iterm]]}]
+        if {$early > 0.5 * $buffer_delay_ps} {
+            set net_name [[[$buffer findITerm Y] getNet] getName]
+            insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -net [get_nets $net_name] \
+                -buffer_name "[$buffer getName]_trim" -net_name "${net_name}_trim" \
+                -location [list [microns $pin_x] [microns $pin_y]]
+            incr trimmed
+        }
+    }
+    if {$trimmed} {
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    puts "clock: $trimmed macro clock pins trimmed by a second buffer"
+
     foreach entry $buffers {
         set pin [iterm_name [lindex $entry 1]]
         puts [format "clock: %s arrives %.1f ps, lead %.1f ps" $pin [clock_pin_arrival $pin] \

@@ -31,8 +31,11 @@ estimate_parasitics -placement
 
 # macro lead
 # A macro clocked ahead of the registers that drive it gains hold margin on its 50 ps input hold. The
-# lead is set at the slow corner, where it is largest, and shrinks at the fast corner.
-set macro_lead_ps 35
+# lead is set at the slow corner, where it is largest, and shrinks at the fast corner. A target of 35 ps
+# came out at 45 ps after extraction, 17 ps ahead of the earliest register, which put core_clk's skew over
+# every sink at 84.6 ps at SS. With a target of 25 ps and a second buffer for a pin still early, the
+# register files arrive within the registers' own spread at placement estimates.
+set macro_lead_ps 25
 attach_macro_clock_pins $macro_clock_pins $macro_lead_ps
 estimate_parasitics -placement
 

@@ -27,10 +27,31 @@ if {$worst_hold >= 0.0 && $worst_setup >= 0.0} {
 }
 
 # edits
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [$inst getLocation]
+# Each cell's place and master, and each net's pins, are noted before the repair, so that every net whose
+# wires no longer fit (a new, moved or resized cell on it, or a pin gained or lost) is found after.
+proc cell_states {block} {
+    set states {}
+    foreach inst [$block getInsts] {
+        dict set states [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    return $states
 }
+proc net_pins {block} {
+    set pins {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set names {}
+        foreach iterm [$net getITerms] {
+            lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+set cells_before [cell_states $block]
+set pins_before [net_pins $block]
 global_route -start_incremental
 if {$mode eq "func"} {
     repair_timing -setup -setup_margin 2 -repair_tns 100
@@ -40,18 +61,22 @@ detailed_placement
 check_placement -verbose
 global_connect
 
-# Wires of every net on a new or moved cell are removed, so the router connects them afresh.
+# Wires of every such net are removed, so the router connects them afresh.
 set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} {
+dict for {name state} [cell_states $block] {
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} {
         continue
     }
-    foreach iterm [$inst getITerms] {
+    foreach iterm [[$block findInst $name] getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
             dict set touched [$net getName] $net
         }
+    }
+}
+dict for {name pins} [net_pins $block] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+        dict set touched $name [$block findNet $name]
     }
 }
 dict for {name net} $touched {

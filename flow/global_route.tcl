@@ -8,6 +8,10 @@ set_routing_layers -signal M2-M7 -clock M5-M7
 # The stock 25% derating left 131 gcells one track over along the sync banks' south edge, at 22% of the
 # routing resources in use, so the derating is 15%.
 set_global_routing_layer_adjustment M2-M7 0.15
+# M2 carried a third of the route and over a third of the detailed router's first-iteration markers
+# (end-of-line keep-out and shorts beside the cell pins), while M5 and M7 stayed under 10% in use; M2
+# keeps 35% in reserve, which moved 13% of its demand to M4 and M6 with no overflow.
+set_global_routing_layer_adjustment M2 0.35
 set reports [file join $build_dir reports]
 
 pin_access
