@@ -266,11 +266,12 @@ read-only registers are ignored without an error.
 
 Staging registers read back what was written. The running configuration is a
 copy of them in the core domain, loaded by APPLY and after every core reset.
-A read of the staging registers never waits. Lock bits are level bits
-synchronized into apb_clk one by one, so a read of SEG_LOCK_LO during lock
-changes can mix old and new bits of different channels. A DROP read takes a
-snapshot of the counter in the core domain by a request and acknowledge, and
-apb_pready stays low until it returns.
+The response (apb_pready) is registered, so every access has at least one wait
+state. A read of the staging registers has exactly one and is never held by a
+load in flight. Lock bits are level bits synchronized into apb_clk one by one,
+so a read of SEG_LOCK_LO during lock changes can mix old and new bits of
+different channels. A DROP read takes a snapshot of the counter in the core
+domain by a request and acknowledge, and apb_pready stays low until it returns.
 
 Requests that meet
 ------------------

@@ -1,94 +1,147 @@
 source [file join [file dirname [info script]] common.tcl]
 
-# Repair what routing left, on extracted parasitics, one mode a session. The input and output stages
-# come from the make rule, so that func and then shift each get a round.
+# Threshold-voltage swaps on the routed database, on extracted parasitics. The kit's three flavours
+# of a cell differ only in their implant layers, so a swap needs no new wire. A round that inserted
+# hold buffers and rerouted their nets incrementally made the router start over on every net, on top
+# of the existing wires (1.6 million markers at 60% of its first iteration), so nothing is moved here.
 set mode $::env(ECO_MODE)
 load_stage $build_dir/$::env(ECO_INPUT).odb {ss tt ff}
 set block [ord::get_db_block]
 set reports [file join $build_dir reports]
+set output $::env(ECO_OUTPUT)
 set ::clock_tree_built 1
 read_mode_sdc $mode
-set_routing_layers -signal M2-M7 -clock M5-M7
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef [file join $build_dir $::env(ECO_OUTPUT).spef]
+set spef [file join $build_dir $output.spef]
 write_spef $spef
 read_spef $spef
-report_checks -path_delay min -scenes ff -group_path_count 3 -sort_by_slack > $reports/$::env(ECO_OUTPUT)_before_hold.rpt
-report_checks -path_delay max -scenes ss -group_path_count 3 -sort_by_slack > $reports/$::env(ECO_OUTPUT)_before_setup.rpt
+report_checks -path_delay min -scenes ff -group_path_count 3 -sort_by_slack > $reports/${output}_before_hold.rpt
+report_checks -path_delay max -scenes ss -group_path_count 3 -sort_by_slack > $reports/${output}_before_setup.rpt
 
-# A round with nothing to mend leaves the database as it is.
-set worst_hold [sta::worst_slack_cmd min]
-set worst_setup [expr {$mode eq "func" ? [sta::worst_slack_cmd max] : 0.0}]
-puts [format "eco: %s worst setup %.1f ps, worst hold %.1f ps" $mode [sta::time_sta_ui $worst_setup] [sta::time_sta_ui $worst_hold]]
-if {$worst_hold >= 0.0 && $worst_setup >= 0.0} {
-    write_stage $::env(ECO_OUTPUT)
-    exit
+proc eco_slacks {} {
+    return [format "setup %.1f ps, hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
+puts "eco: $mode before, [eco_slacks]"
 
-# edits
-# Each cell's place and master, and each net's pins, are noted before the repair, so that every net whose
-# wires no longer fit (a new, moved or resized cell on it, or a pin gained or lost) is found after.
-proc cell_states {block} {
-    set states {}
-    foreach inst [$block getInsts] {
-        dict set states [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+# flavours from slow to fast
+set flavours {_75t_R _75t_L _75t_SL}
+
+proc flavour_twin {master step} {
+    set name [$master getName]
+    set index -1
+    foreach flavour $::flavours {
+        if {[string match "*$flavour" $name]} {
+            set index [lsearch -exact $::flavours $flavour]
+        }
     }
-    return $states
+    set next [expr {$index + $step}]
+    if {$index < 0 || $next < 0 || $next >= [llength $::flavours]} {
+        return ""
+    }
+    set twin [string range $name 0 end-[string length [lindex $::flavours $index]]][lindex $::flavours $next]
+    if {[[ord::get_db] findMaster $twin] eq "NULL" || [get_lib_cells -quiet */$twin] eq ""} {
+        return ""
+    }
+    return $twin
 }
-proc net_pins {block} {
-    set pins {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} {
+
+# data-path cells of a path, clock tree and macros left out
+proc path_cells {path_end} {
+    set cells {}
+    foreach pin [[$path_end path] pins] {
+        if {[catch {[sta::sta_to_db_pin $pin] getInst} inst] || $inst eq "NULL" || [[$inst getMaster] isBlock]} {
             continue
         }
-        set names {}
-        foreach iterm [$net getITerms] {
-            lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set clock_cell 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                set clock_cell 1
+            }
         }
-        dict set pins [$net getName] [lsort $names]
+        if {!$clock_cell && [lsearch -exact $cells $inst] < 0} {
+            lappend cells $inst
+        }
     }
-    return $pins
+    return $cells
 }
-set cells_before [cell_states $block]
-set pins_before [net_pins $block]
-global_route -start_incremental
+
+
+# worst setup slack through any pin of a cell, in ps
+proc cell_setup_slack {inst} {
+    set worst 1e9
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set slack [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slack_max]
+        if {[string is double -strict $slack] && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+set swaps 0
+
+# setup: the cells of each failing path move one flavour faster, a round at a time
+# A swap changes the timing graph under the paths found, so each round chooses first and swaps after.
+proc swap_chosen {chosen} {
+    dict for {name twin} $chosen {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$twin] 0]
+        incr ::swaps
+    }
+}
+
 if {$mode eq "func"} {
-    repair_timing -setup -setup_margin 2 -repair_tns 100
-}
-repair_timing -hold -hold_margin 3 -max_buffer_percent 5
-detailed_placement
-check_placement -verbose
-global_connect
-
-# Wires of every such net are removed, so the router connects them afresh.
-set touched {}
-dict for {name state} [cell_states $block] {
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} {
-        continue
+    for {set round 0} {$round < 8 && [sta::worst_slack_cmd max] < 0.0} {incr round} {
+        set chosen {}
+        foreach path_end [find_timing_paths -path_delay max -scenes ss -group_path_count 200 \
+                              -endpoint_path_count 1 -slack_max 0] {
+            foreach inst [path_cells $path_end] {
+                set twin [flavour_twin [$inst getMaster] 1]
+                if {$twin ne ""} {
+                    dict set chosen [$inst getName] $twin
+                }
+            }
+        }
+        if {![dict size $chosen]} {
+            break
+        }
+        swap_chosen $chosen
+        puts "eco: setup round $round, $swaps swaps, [eco_slacks]"
     }
-    foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] $net
+}
+
+# hold: on each failing path one cell with setup to spare moves one flavour slower, a round at a time
+set setup_spare_ps 30.0
+for {set round 0} {$round < 12 && [sta::worst_slack_cmd min] < 0.0} {incr round} {
+    # a slack query drops the paths found, so their cells are listed before any query
+    set paths {}
+    foreach path_end [find_timing_paths -path_delay min -scenes ff -group_path_count 500 \
+                          -endpoint_path_count 1 -slack_max 0] {
+        lappend paths [path_cells $path_end]
+    }
+    set chosen {}
+    foreach cells $paths {
+        foreach inst $cells {
+            set twin [flavour_twin [$inst getMaster] -1]
+            if {$twin ne "" && ![dict exists $chosen [$inst getName]] && [cell_setup_slack $inst] > $setup_spare_ps} {
+                dict set chosen [$inst getName] $twin
+                break
+            }
         }
     }
-}
-dict for {name pins} [net_pins $block] {
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-        dict set touched $name [$block findNet $name]
+    if {![dict size $chosen]} {
+        break
     }
+    swap_chosen $chosen
+    puts "eco: hold round $round, $swaps swaps, [eco_slacks]"
 }
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "eco: [dict size $touched] nets rerouted"
-global_route -end_incremental -congestion_report_file $reports/$::env(ECO_OUTPUT)_congestion.rpt
 
-# reroute
-detailed_route -droute_end_iter 64 \
-    -output_drc $reports/$::env(ECO_OUTPUT)_drc.rpt -verbose 1
-write_stage $::env(ECO_OUTPUT)
+puts "eco: $mode after $swaps swaps, [eco_slacks]"
+report_checks -path_delay min -scenes ff -group_path_count 3 -sort_by_slack > $reports/${output}_after_hold.rpt
+report_checks -path_delay max -scenes ss -group_path_count 3 -sort_by_slack > $reports/${output}_after_setup.rpt
+write_stage $output

@@ -1348,17 +1348,24 @@ module lammergeier_sfe_tb;
   event apb_request;
   event apb_done;
 
+  // drive 1 ns after the apb_clk edge and sample at the edge; a drive at the edge races the
+  // slave's request flops, which then take the old or the new value as the simulator happens
+  // to order the netlist
+  localparam time APB_DRIVE_DELAY = 1ns;
+
   initial begin : apb_master
     forever begin
       if (request_ticket == served_ticket) @(apb_request);
       @(posedge apb_clk);
-      apb_psel <= 1'b1;
-      apb_penable <= 1'b0;
-      apb_pwrite <= request_write;
-      apb_paddr <= request_address;
-      apb_pwdata <= request_data;
+      #APB_DRIVE_DELAY;
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = request_write;
+      apb_paddr = request_address;
+      apb_pwdata = request_data;
       @(posedge apb_clk);
-      apb_penable <= 1'b1;
+      #APB_DRIVE_DELAY;
+      apb_penable = 1'b1;
       response_waits = 0;
       do begin
         @(posedge apb_clk);
@@ -1367,8 +1374,9 @@ module lammergeier_sfe_tb;
       `CHECK(response_waits <= APB_TIMEOUT, ("apb transfer to %h never completed", request_address))
       response_data = apb_prdata;
       response_error = apb_pslverr;
-      apb_psel <= 1'b0;
-      apb_penable <= 1'b0;
+      #APB_DRIVE_DELAY;
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
       apb_transfers++;
       served_ticket = request_ticket;
       -> apb_done;
@@ -2087,6 +2095,10 @@ module lammergeier_sfe_tb;
     wait_cycles(12);
     load_state = LOAD_NONE;
     wait_cycles(60);
+    // release so that the sweep ends on slot 0 of the round; the first valid sample after the
+    // sweep starts the channels from its own slot, so one that fell between twins would start
+    // them a round apart
+    wait_cycles(((schedule_origin - SWEEP_CYCLES - cycle - 1) % 48 + 48) % 48);
     reset_edge = cycle + 1;
     release_reset(0);
     no_symbol_until = reset_edge + SWEEP_CYCLES + 48 + 10;
@@ -2121,12 +2133,14 @@ module lammergeier_sfe_tb;
     repeat (2) @(posedge apb_clk);
     #2.1ns rst_apb_n = 1'b0;
     repeat (4) @(posedge apb_clk);
-    apb_psel <= 1'b1;
-    apb_penable <= 1'b0;
-    apb_pwrite <= 1'b0;
-    apb_paddr <= ADDR_ID;
+    #APB_DRIVE_DELAY;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = ADDR_ID;
     @(posedge apb_clk);
-    apb_penable <= 1'b1;
+    #APB_DRIVE_DELAY;
+    apb_penable = 1'b1;
     held_ready = 0;
     repeat (6) begin
       @(posedge apb_clk);
@@ -2142,8 +2156,9 @@ module lammergeier_sfe_tb;
     `CHECK(apb_pready === 1'b1 && apb_prdata == ID_VALUE && apb_pslverr === 1'b0 && waits <= 10,
            ("access held through the APB reset: pready %b, data %h, pslverr %b after %0d cycles", apb_pready,
             apb_prdata, apb_pslverr, waits))
-    apb_psel <= 1'b0;
-    apb_penable <= 1'b0;
+    #APB_DRIVE_DELAY;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
     @(posedge apb_clk);
     expect_register(ADDR_ID, ID_VALUE, '1);
     check_presence(48'hFFFF_FFFF_FDFF, 30, "after the APB reset");
@@ -2251,6 +2266,7 @@ module lammergeier_sfe_tb;
     logic [31:0] pattern;
     bit error;
     int waits;
+    int plain_waits;
     int counts [CHANNELS];
     int snapshot_emitted [CHANNELS];
     int snapshot_sample [CHANNELS];
@@ -2373,12 +2389,16 @@ module lammergeier_sfe_tb;
     wait_cycles(48 * 10);
     expect_register(ADDR_STATUS, 32'h10, '1);
 
+    // shortest access
+    apb_read(ADDR_ID, data, plain_waits);
+    `CHECK(data == ID_VALUE, ("ID reads %h during traffic", data))
+
     // APPLY during traffic, and a staging write that waits for the load
     write_register(ADDR_ENABLE_LO, 32'hFFEF_FFF7);
     enable_known = 1'b0;
     apb_write(ADDR_CTRL, CTRL_APPLY, waits);
     apb_write(ADDR_ENABLE_LO, 32'hFFFF_FFFE, waits);
-    `CHECK(waits >= 1, ("staging write right after APPLY did not wait for the acknowledge"))
+    `CHECK(waits > plain_waits, ("staging write right after APPLY did not wait for the acknowledge"))
     wait_load_done();
     wait_cycles(150);
     running_enable = {16'hFFFF, 32'hFFEF_FFF7};
@@ -2386,16 +2406,21 @@ module lammergeier_sfe_tb;
     check_presence({16'hFFFF, 32'hFFEF_FFF7}, 16, "APPLY during traffic");
     expect_register(ADDR_ENABLE_LO, 32'hFFFF_FFFE, '1);
 
-    // a read of a staging register never waits, even during a load
+    // a staging read right after APPLY falls in the load, where the staging write above was
+    // held, and is not held itself
     enable_known = 1'b0;
+    apb_write(ADDR_CTRL, CTRL_APPLY, waits);
+    apb_read(ADDR_TIMING_GAIN, data, waits);
+    `CHECK(waits == plain_waits && data == STAGING_RESET[0],
+           ("staging read during a load: %0d waits against %0d for ID, %h", waits, plain_waits, data))
+    wait_load_done();
+
+    // a DROP read during a load waits for it, then takes its snapshot
     apb_write(ADDR_CTRL, CTRL_APPLY, waits);
     apb_read(ADDR_CTRL, data, waits);
     `CHECK(data[0], ("LOAD_BUSY clear right after APPLY"))
-    apb_read(ADDR_TIMING_GAIN, data, waits);
-    `CHECK(waits == 0 && data == STAGING_RESET[0], ("staging read during a load: %0d waits, %h", waits, data))
-    // a DROP read during a load waits for it, then takes its snapshot
     apb_read(ADDR_DROP + 12'h10, data, waits);
-    `CHECK(waits >= 1 && data == 0, ("DROP read during a load: %0d waits, %h", waits, data))
+    `CHECK(waits > plain_waits && data == 0, ("DROP read during a load: %0d waits, %h", waits, data))
     wait_load_done();
     wait_cycles(150);
     running_enable = {16'hFFFF, 32'hFFFF_FFFE};
@@ -2405,7 +2430,7 @@ module lammergeier_sfe_tb;
     // snapshots and lock status during traffic
     read_drops(counts, snapshot_emitted, snapshot_sample, longest_wait);
     for (int c = 0; c < channel_count; c++) `CHECK(counts[c] == 0, ("DROP[%0d] = %0d", c, counts[c]))
-    `CHECK(longest_wait >= 1, ("DROP reads during traffic never waited for the snapshot"))
+    `CHECK(longest_wait > plain_waits, ("DROP reads during traffic never waited for the snapshot"))
     check_lock_registers();
     write_register(ADDR_CTRL, CTRL_CLEAR);
     write_register(ADDR_ENABLE_LO, 32'hFFFF_FFFF);
