@@ -58,7 +58,7 @@ own-checks:
 signoff: synth views
 	status=0; \
 	$(MAKE) own-checks || status=1; \
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
 	exit $$status
 
 clean:

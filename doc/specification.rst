@@ -549,7 +549,10 @@ core_clk tree, and their registers are sinks of their own small trees.
 The macro clock pins are taken off the tree before it is built and are hung
 back on it afterwards, each behind its own BUFx4f fed from a core_clk register
 tree net within 50 um of the macro. The feed is chosen so that the macro is
-clocked about 35 ps ahead of the mean register arrival at SS. A macro clocked
+clocked about 25 ps ahead of the mean register arrival at SS, and a pin still
+early by more than half a buffer's delay gets a second buffer in series. The
+lead then stays within the registers' own spread, which keeps the skew over
+every sink, macros included, within 80 ps. A macro clocked
 early gains hold margin on its 50 ps input hold, and its read data, registered
 at once, loses the same amount of a setup margin that is several hundred
 picoseconds wide.
@@ -562,7 +565,10 @@ checked at SS, TT and FF.
 
 Hold is repaired in functional mode at SS, TT and FF together, and then in
 shift mode, where scan_clk drives all three trees and the apb_clk tree is
-about 170 ps shorter than the others.
+about 170 ps shorter than the others. After routing, the ECO rounds change
+only cells' threshold-voltage flavours, which changes no wire: faster on
+failing setup paths in functional mode, slower on failing hold paths where
+the cell keeps 30 ps of setup.
 
 Special cases
 =============

@@ -4,6 +4,8 @@ source [file join [file dirname [info script]] common.tcl]
 # of a cell differ only in their implant layers, so a swap needs no new wire. A round that inserted
 # hold buffers and rerouted their nets incrementally made the router start over on every net, on top
 # of the existing wires (1.6 million markers at 60% of its first iteration), so nothing is moved here.
+# Extraction rewrites the router's wires into a form that the DRC reads as tens of thousands of
+# markers, so this session only chooses the swaps; flow/eco_apply.tcl makes them on the database.
 set mode $::env(ECO_MODE)
 load_stage $build_dir/$::env(ECO_INPUT).odb {ss tt ff}
 set block [ord::get_db_block]
@@ -144,4 +146,12 @@ for {set round 0} {$round < 12 && [sta::worst_slack_cmd min] < 0.0} {incr round}
 puts "eco: $mode after $swaps swaps, [eco_slacks]"
 report_checks -path_delay min -scenes ff -group_path_count 3 -sort_by_slack > $reports/${output}_after_hold.rpt
 report_checks -path_delay max -scenes ss -group_path_count 3 -sort_by_slack > $reports/${output}_after_setup.rpt
-write_stage $output
+
+# swap list
+set swap_file [open [file join $build_dir ${output}_swaps.txt] w]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        puts $swap_file [list [$inst getName] [[$inst getMaster] getName]]
+    }
+}
+close $swap_file
