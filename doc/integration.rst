@@ -88,7 +88,8 @@ Power
 The block's supply pins are its M7 straps, 0.544 um wide, VDD and VSS in turn 5.4 um
 apart, so each net repeats every 10.8 um across the core. Its static IR drop was computed with
 every strap fed along its full length, which a top-level M8 grid crossing the
-straps at a pitch of a few microns approaches. The first layout gave 2.45%
-(17.1 mV) at TT on a workload of 142.7 mW, 90.7 mW of it the macros' stated
+straps at a pitch of a few microns approaches. The second layout (run
+signoff-second-pass) gave 2.45% on VDD (17.1 mV) and 2.19% on VSS at TT on a
+workload of 142.8 mW, 90.7 mW of it the macros' stated
 figures (3 mW for each sync bank and 1.5 mW for each register file), so the
 drop of a sparser top grid must fit in what is left of the 3% budget.

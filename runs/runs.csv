@@ -8,3 +8,6 @@ flow-global-route-first,global route (25% derating),not repaired,not repaired,no
 flow-global-route,global route (15% derating),+3.5,0,+6.0 (FF func),0,not run,11696
 flow-detail-route-first,detailed route (stopped at iteration 2 of 64; killed for memory at iteration 1 of a full run),-67.6 (flow extraction),-67.6,-8.8 (FF func),0,3764 router markers,11696
 signoff-first-pass,signoff groups on the route of flow-detail-route-first,-67.6,-67.6,-0.9 (FF func); -14.3 (FF shift),0,3764 router markers; 191 LVS shorts,11696
+flow-second-pass,detailed route to convergence and ECO flavour swaps,+1.6 (flow extraction),0,+0.3 (FF func); -29.5 (FF shift),0,0 router markers,11705
+signoff-second-pass-extracted,whole signoff run on the ECO database written after extraction,+1.6,0,-0.05 (FF func); -32.8 (FF shift),0,6425 routing markers; 12 wires missing in the GDS,11705
+signoff-second-pass,whole signoff run --record,+1.6,0,-0.05 (FF func); -32.8 (FF shift),0,0 routing markers; DRC no class beyond stock; LVS clean,11705

@@ -13,55 +13,63 @@ segment-sync integrators), configured over APB.
 
 ![routed layout](doc/layout.png)
 
-Routed layout of the first whole pass (flow at commit 9200003, run
-signoff-first-pass), drawn by
-`scripts/layout_picture.py` from `build/flow/results/final.odb`: sync banks
-(orange) along the north edge, register files (green) in the south-west, the
-keep-out (red) at the north-east corner, standard cells shaded by density
-(fill, decap and taps left out), signal pins in magenta.
+Routed layout of the second pass (flow at commit adfbe61, run
+signoff-second-pass), drawn by `scripts/layout_picture.py` from
+`build/flow/results/final.odb`: sync banks (orange) along the north edge,
+register files (green) in the south-west, the keep-out (red) at the
+north-east corner, standard cells shaded by density (fill, decap and taps left
+out), signal pins in magenta.
 
-**Status: not signed off.** The first end-to-end pass has been run: scan,
-clock trees, repair in both modes, global routing with no overflow, and a
-detailed route cut short after two router iterations, then fill, GDS and the
-sign-off command on that layout. Its failures are listed in `signoff/pending`
-and below, and are the work of closure.
+**Status: not signed off.** The flow has run to GDS and views, placement
+onward at this pass and synthesis and global placement from unchanged inputs,
+with the detailed route converged to no router marker, and the whole sign-off
+command has run on the result with `--record`. Bench, coverage, mutants, gate
+simulation, equivalence, crossings, setup in both modes, power, IR drop,
+routing, DRC and LVS pass. Hold in shift, 0.05 ps of hold in func, slew on the
+scan_mode and scan_clk nets, one eq_clk leaf's clock slew and core_clk
+insertion at SS are open, each listed in `signoff/pending` and below.
+
+The RTL is frozen at commit 9eda4df, with the die of 301.27 x 153.36 um that
+the 53% starting utilization gave (the specification's RTL freeze section).
+A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets
 
-All figures below come from the first whole pass (run signoff-first-pass in
-`runs/`): the flow at commit 9200003 with the detailed router stopped after two
-iterations and no ECO round, read by `signoff` in five groups (`--only
-function`, `logic,project`, `timing`, `layout`, `decks`) and by the project's
-own checks (`make own-checks`). Slack is sign-off's, from its own extraction.
+All figures below come from run signoff-second-pass in `runs/`: the flow at
+commit adfbe61 (detailed route to convergence, ECO rounds of flavour swaps),
+read by one whole `signoff run signoff/lammergeier_sfe.toml --record`
+(`runs/signoff.csv`) and by the project's own checks (`make own-checks`).
+Slack is sign-off's, from its own extraction.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| Setup, SS, 5% OCV, func | slack >= 0 | -67.6 ps, one endpoint (TT +122.0 ps, FF +148.1 ps) | open |
-| Setup, SS, shift | slack >= 0 | +4.50 ns | met |
-| Hold, func, SS / TT / FF | slack >= 0 | +14.1 / +7.0 / -0.9 ps (one endpoint at FF) | open at FF |
-| Hold, shift, SS / TT / FF | slack >= 0 | +2.2 / -6.1 / -14.3 ps (125 endpoints at FF) | open |
-| Hold at TT, own script | slack >= 0 | func +7.0 ps, shift -5.7 ps (one endpoint) | open in shift |
-| Hold and delay cells | <= 10% of standard-cell area | 4.09% (6,559 cells, 478.2 um2): crossing 0.35%, SRAM pins 0.61%, scan shift 1.17%, other 1.96% | met |
-| Skew, core_clk, SS / TT / FF | <= 80 ps, every sink | 84.6 / 78.9 / 78.4 ps | open at SS |
-| Skew, eq_clk, SS / TT / FF | <= 80 ps | 20.3 / 17.2 / 15.9 ps | met |
-| Insertion, core_clk, SS / TT / FF | <= 350 ps | 341.1 / 269.1 / 233.1 ps | met |
-| Insertion, eq_clk, SS / TT / FF | <= 350 ps | 299.9 / 225.9 / 186.3 ps | met |
-| core_clk to eq_clk mean insertion | <= 40 ps | 17.1 / 17.5 / 18.9 ps | met |
-| SLVT share | <= 28% of cells | 7.45% (5,876 of 78,841) | met |
-| Utilization | 53% at the start | 53.00% at the floorplan, 54.99% routed | met |
-| Static IR drop | <= 3% per rail | 2.45% (17.1 mV), fed at the block's M7 straps, at 142.7 mW on the workload (90.7 mW of it the macros' stated power) | met (estimate) |
+| Setup, SS, 5% OCV, func | slack >= 0 | +1.6 ps at SS | met |
+| Setup, SS, shift | slack >= 0 | +3.36 ns | met |
+| Hold, func, SS / TT / FF | slack >= 0 | FF -0.05 ps on one scan input, SS and TT met | open at FF |
+| Hold, shift, SS / TT / FF | slack >= 0 | -12.0 / -23.6 / -32.8 ps (1 / 1 / 71 endpoints) | open |
+| Hold at TT, own script | slack >= 0 | func +8.2 ps, shift -23.4 ps (one endpoint) | open in shift |
+| Hold and delay cells | <= 10% of standard-cell area | 4.05% (6,506 cells, 474.3 um2): crossing 0.33%, SRAM pins 0.61%, scan shift 1.11%, other 2.00% | met |
+| Skew, core_clk, SS / TT / FF | <= 80 ps, every sink | 79.7 / 76.9 / 77.7 ps | met |
+| Skew, eq_clk, SS / TT / FF | <= 80 ps | 32.5 / 29.5 / 28.2 ps | met |
+| Insertion, core_clk, SS / TT / FF | <= 350 ps | 353.7 / 283.0 / 247.8 ps | open at SS |
+| Insertion, eq_clk, SS / TT / FF | <= 350 ps | 315.6 / 241.1 / 201.8 ps | met |
+| core_clk to eq_clk mean insertion | <= 40 ps | 16.8 / 18.3 / 20.3 ps | met |
+| SLVT share | <= 28% of cells | 7.44% (5,891 of 79,190) | met |
+| Utilization | 53% at the start | 53.00% at the floorplan, 55.01% routed | met |
+| Static IR drop | <= 3% per rail | 2.45% on VDD (17.1 mV), 2.19% on VSS, fed at the block's M7 straps, at 142.8 mW on the workload | met (estimate) |
 | ch_* to sym_* latency | <= 20 core_clk cycles | 18, worst over the twelve bench runs | met |
 | Symbol rate, 48 channels | >= 995 per 1000 eq_clk cycles | 1000 | met |
 | Bench and coverage | signoff bars; 90% of lines and branches | bench 12 of 12 runs; lines 99.6%, branches 96.3% | met |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 17 of 20 (85%) | met |
-| Gate simulation | every run from four starts, both netlists | 0 of 24: every run failed from the all-ones start on the register-file model's collision check before reset; model corrected, not run again | open |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 18 of 20 (90%) | met |
+| Gate simulation | every run from four starts, both netlists | 24 of 24 runs, both netlists, from three random starts and all ones | met |
 | Equivalence, RTL match, structure, crossings, size | signoff | all pass | met |
-| Placement, macros, grid, power | signoff | all pass | met |
-| Clocks, SDC, constraints, exceptions, parasitics, corners | signoff | all pass | met |
-| Electrical | signoff | 223 slew misses at SS on tied pins (one tie cell of each kind), scan_clk port unbuffered | open |
-| Routing | no marker, no open or short | 2,985 router markers, 359 shorts | open |
-| DRC | no class beyond a stock block's | 8 classes in the sampled windows (M4.S.2 50, M4.S.1 40, M4.AUX.3 26 and five with 1 to 3 markers) | open |
-| LVS | no open or short | 191 shorts from the unfinished route | open |
+| Placement, macros, grid, power | signoff | all pass; power 142.8 mW on the workload (an estimate, with the macros' stated power) | met |
+| Constraints, exceptions, SDC, parasitics, corners | signoff | all pass | met |
+| Clocks | clock-pin slew at TT <= 60 ps | 75.5 ps on five pins of one eq_clk leaf | open |
+| Electrical | signoff | 188 slew misses at SS on nets in scan_mode's fanout and on scan_clk | open |
+| Routing | no marker, no open or short | no marker, open or short (router converged at its seventh iteration) | met |
+| DRC | no class beyond a stock block's | no class beyond a stock block's in 100 of the die's 496 windows (40,725 markers in 16 rules that stock blocks break too) | met |
+| LVS | no open or short | every wire traced, no open or short | met |
 | Scan shift, own simulation | every chain | 16 chains, 14,214 flops, shift through all | met |
 | Four-state reset run | no unknown control output | 9,455 samples, none unknown | met |
 
@@ -105,47 +113,63 @@ The project needs these installed tools and nothing else from outside:
 coverage and mutants under `signoff` beside the flow through global placement
 with its own checks (constraints that match nothing, unconstrained endpoints,
 macros, supplies, and the floorplan and scan check, which must also fail on a
-database with a cell in the keep-out), then `signoff run --early` on the placed
-database. `.ci/run` installs what it needs and calls it. It took 33 minutes on
-15 cores at the last landing, of which global placement is about 18.
+database with a cell in the keep-out), and `signoff run --early` on the placed
+database beside them. `.ci/run` installs what it needs and calls it. A
+clean-clone run of it took 29 minutes on 15 cores before this landing, with
+the flow's ECO stages running beside it; global placement is about 18.
 
 The flow's stages build under `build/flow/`, each from the one before:
 `make synth`, `floorplan`, `place`, `cts` (tree, func repair, shift hold),
-`global-route`, `detail-route`, `eco` (func and shift rounds on extracted
-parasitics), `final` (fill, netlist, SPEF), `gds` and `views` (LEF, Liberty at
+`global-route`, `detail-route` (14 threads, about 33 GB, alone on the
+machine), `eco` (shift then func rounds of threshold-voltage swaps chosen on
+extracted parasitics), `final` (fill, netlist, SPEF), `gds` and `views` (LEF, Liberty at
 SS, TT and FF, netlist, SPEF, GDS and the SDCs in `build/flow/views/`).
 `make own-checks` runs the project's own checks and their bad-input twins, and
 `make signoff` rebuilds everything from a clean checkout to GDS and views, then
-runs the own checks and the whole sign-off command. `make picture` redraws
+runs the own checks and the whole sign-off command with `--record`. `make picture` redraws
 `doc/layout.png`.
 
 ## Open
 
-- The detailed route was stopped after two iterations with 3,764 markers, so
-  routing, DRC and LVS fail and some slack figures rest on detoured or shorted
-  nets. The route to convergence took over 40 minutes an iteration at 8
-  threads and needs the machine to itself (30 GB); a first attempt was killed
-  for memory beside gate-level checks (`runs/flow-detail-route-first.rst`).
-- The ECO rounds (`flow/eco.tcl`, func then shift, on extracted parasitics)
-  are written but were not run. Hold in shift is repaired only at placement,
-  which leaves 125 shift endpoints at FF and one at TT.
-- core_clk skew is 84.6 ps at SS against 80 ps. The registers alone spread
-  61.3 ps (279.0 to 340.3 ps); the register files' clock pins, set about 45 ps
-  ahead of the register mean, arrive at 256.6 ps and make the rest. A lead of
-  about 30 ps keeps the lead and the spread within 80 ps. The sync banks on
-  the north edge lag the mean instead of leading it, because no register-tree
-  net within 50 um of them arrives early enough (`runs/flow-clock-tree.rst`).
-- Synthesis leaves one tie cell of each kind for the whole block, whose nets
-  break the slew limit; scan_clk has no port buffer.
-- Gate simulation has not been run since the register-file model was
-  corrected.
-- `make test` took 33 minutes at the last landing against the 20 that CI aims
-  at.
-- The cell count (71,561 at synthesis, 78,841 routed) is well above the plan's
+- Hold in shift misses on three scan_in paths (a port buffer and a wire into
+  the first flop of a chain whose clock arrives 77 ps after the mean that the
+  input delay counts from) and, at FF, on 65 paths from apb_clk staging
+  registers into core_clk running registers, where the apb_clk tree is about
+  170 ps shorter. Both need hold buffers after routing.
+- The ECO stage swaps threshold-voltage flavours only. A round that inserted
+  buffers and rerouted incrementally made the router start over on every net
+  on top of the existing wires (1.6 million markers at 60% of its first
+  iteration), so buffer ECOs need another way to route
+  (`runs/flow-second-pass.rst`).
+- Extraction rewrites the router's wires in the session that runs it, so a
+  database must never be written after `extract_parasitics`; the ECO and
+  finish stages write theirs before or in another session.
+- The flow's repair does not see nets that are constant under scan_mode's case
+  analysis (the clock muxes' select and the reset bypass), and scan_clk's port
+  buffer drives the three root muxes across the die; both break the slew
+  limit. Freeing scan_mode during repair, as placement does for scan_enable,
+  and a stronger scan_clk buffer are the fixes for the next pass.
+- One eq_clk leaf (five flops and a dummy load far apart) has 75.5 ps of clock
+  slew at TT against 60 ps.
+- core_clk insertion at SS is 353.7 ps against 350 ps; the registers alone
+  spread 70.6 ps (283.1 to 353.7 ps) and the register files arrive at 274.1 ps,
+  so the skew over every sink is 79.7 ps, just within 80 ps. The sync banks
+  lag the register mean by 14 to 27 ps, because no register-tree net within 50
+  um of them arrives early enough.
+- The full detailed route takes 89 minutes at 14 threads and 33 GB, and needs
+  the machine to itself.
+- `make test` took 29 minutes in a clean-clone run before this landing,
+  against the 20 that CI aims at; global placement is about 18 of them.
+- The cell count (71,561 at synthesis, 79,190 routed) is well above the plan's
   46,000 (`runs/synthesis-size.rst`), so the core is 297 x 149 um instead of
   the planned 264 x 132 um.
 - The macros have a typical timing view only, so every figure that involves
   them is an estimate.
+- Surviving mutants (run signoff-second-pass): four of the 30 (derotator
+  choice select, status-bridge drop count bit 5, phase-error quadrature store
+  constant, phase-error arrival bit 3) and two of the 20 in control (APB read
+  data loaded with no access complete, eq reset synchronizer's output
+  inverted). Each needs a better test.
 - Known behaviour listed in the specification and bench: a loop integrator
   driven into saturation by extreme gains stays there until a core reset,
   because APPLY does not clear it; the timing loop starting at Gardner's
