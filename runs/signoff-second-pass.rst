@@ -62,3 +62,7 @@ endpoint); core_clk skew 79.7 / 76.9 / 77.7 ps and insertion 353.7 / 283.0 /
 4.05% of standard-cell area; SLVT 7.44%; utilization 55.01%; scan shift
 through all 16 chains and the four-state reset run pass. Each bad-input twin
 failed as it must.
+
+After the pending list was rewritten, ``signoff run --only
+slack,electrical,clocks`` on the same layout reported each of the three as
+open under its row, with no stale row.
