@@ -73,10 +73,14 @@ proc mean_arrival {pins} {
 # lead is set per macro and no leaf net gains a long wire. The feed is chosen by the driver's arrival,
 # then moved up or down the tree by the lead still missing after each estimate.
 # Only nets of the domain's own register tree qualify: not another domain's, and none behind a clock gate.
+# A leaf net is no feed: it puts a whole tree stage and its registers' load ahead of the macro's buffer.
+# Fed from clknet_leaf_225, the fourth pass's u_sync_ram4 clock pin arrived 49 ps after the registers'
+# mean at the tree stage and 9 ps after the latest register at sign-off (core_clk skew 86.6 ps at SS).
 proc tree_net_candidates {domain} {
     set candidates {}
     foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ne "CLOCK" || ![string match "*${domain}_root_clk_regs*" [$net getName]]} {
+        if {[$net getSigType] ne "CLOCK" || ![string match "*${domain}_root_clk_regs*" [$net getName]]
+            || [string match "clknet_leaf_*" [$net getName]]} {
             continue
         }
         set driver [net_driver $net]
@@ -88,27 +92,31 @@ proc tree_net_candidates {domain} {
     return $candidates
 }
 
+# The feed is sought within 50 um of the pin, and within 80 um where no tree net above the leaves lies
+# that near (the fourth pass's u_sync_ram4 pin had its nearest one at 57 um).
 proc nearest_feed {candidates pin_x pin_y wanted} {
-    set best ""
-    set best_cost 1e9
-    foreach candidate $candidates {
-        lassign $candidate net driver arrival
-        lassign [[$driver getInst] getLocation] x y
-        set distance [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-        if {$distance > 50.0} {
-            continue
+    foreach reach {50.0 80.0} {
+        set best ""
+        set best_cost 1e9
+        foreach candidate $candidates {
+            lassign $candidate net driver arrival
+            lassign [[$driver getInst] getLocation] x y
+            set distance [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+            if {$distance > $reach} {
+                continue
+            }
+            # about 0.25 ps per um of wire at the slow corner
+            set cost [expr {abs($arrival + 0.25 * $distance - $wanted) + 0.01 * $distance}]
+            if {$cost < $best_cost} {
+                set best_cost $cost
+                set best $candidate
+            }
         }
-        # about 0.25 ps per um of wire at the slow corner
-        set cost [expr {abs($arrival + 0.25 * $distance - $wanted) + 0.01 * $distance}]
-        if {$cost < $best_cost} {
-            set best_cost $cost
-            set best $candidate
+        if {$best ne ""} {
+            return $best
         }
     }
-    if {$best eq ""} {
-        error "clock: no tree net within 50 um of ($pin_x, $pin_y)"
-    }
-    return $best
+    error "clock: no tree net above the leaves within 80 um of ($pin_x, $pin_y)"
 }
 
 proc attach_macro_clock_pins {detached lead_ps} {
