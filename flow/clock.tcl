@@ -87,22 +87,33 @@ proc tree_net_candidates {domain} {
         if {$driver eq "" || ![string match BUFx12f* [[[$driver getInst] getMaster] getName]]} {
             continue
         }
-        lappend candidates [list $net $driver [get_property [get_pins [iterm_name $driver]] arrival_max_rise]]
+        set feeds_leaves 0
+        foreach iterm [$net getITerms] {
+            if {[string match "clkbuf_leaf_*" [[$iterm getInst] getName]]} {
+                set feeds_leaves 1
+                break
+            }
+        }
+        lappend candidates [list $net $driver [get_property [get_pins [iterm_name $driver]] arrival_max_rise] \
+            $feeds_leaves]
     }
     return $candidates
 }
 
-# The feed is sought within 50 um of the pin, and within 80 um where no tree net above the leaves lies
-# that near (the fourth pass's u_sync_ram4 pin had its nearest one at 57 um).
+# The feed is sought within 50 um of the pin. Where no tree net above the leaves lies that near (the
+# fourth pass's u_sync_ram4 pin had its nearest one at 57 um), it is sought within 80 um among the nets
+# that drive leaf buffers, the level that feeds the neighbouring pins. A long stub on a net nearer the root
+# delays a whole branch of registers: tried with every level admitted at 80 um, bank 4's buffer ended on a
+# level-1 net, 28 ps before the earliest register, and core_clk's register mean moved 3.8 ps later.
 proc nearest_feed {candidates pin_x pin_y wanted} {
     foreach reach {50.0 80.0} {
         set best ""
         set best_cost 1e9
         foreach candidate $candidates {
-            lassign $candidate net driver arrival
+            lassign $candidate net driver arrival feeds_leaves
             lassign [[$driver getInst] getLocation] x y
             set distance [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-            if {$distance > $reach} {
+            if {$distance > $reach || ($reach > 50.0 && !$feeds_leaves)} {
                 continue
             }
             # about 0.25 ps per um of wire at the slow corner
@@ -116,7 +127,7 @@ proc nearest_feed {candidates pin_x pin_y wanted} {
             return $best
         }
     }
-    error "clock: no tree net above the leaves within 80 um of ($pin_x, $pin_y)"
+    error "clock: no tree net within 50 um, nor a net driving leaves within 80 um, of ($pin_x, $pin_y)"
 }
 
 proc attach_macro_clock_pins {detached lead_ps} {
