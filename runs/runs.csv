@@ -19,3 +19,6 @@ views-timing-models,hand-off views and their comparison with the layout of signo
 flow-fourth-pass,clean clone of 712f020: synthesis to GDS and views at TAPS = 6,+16.9 (flow extraction),0,+2.9 (FF func); +0.7 (FF shift; flow view),0,0 router markers,11466
 signoff-fourth-pass,whole signoff run --record on the layout of flow-fourth-pass at b87ab28,+16.9,0,+4.4 (FF func); +4.4 (FF shift),0,0 routing markers; DRC no class beyond stock; LVS clean,11466
 views-fourth-pass,hand-off views of flow-fourth-pass compared with the layout on sign-off's extraction,not run,not run,not run,not run,not run,not measured
+flow-fifth-pass,clean clone of 1090704: synthesis to GDS and views,+20.8 (flow extraction),0,+3.4 (FF func); -0.4 (FF shift; flow view),0,0 router markers,11439
+signoff-fifth-pass,whole signoff run --record on the layout of flow-fifth-pass at 1fe99b5,+20.8,0,+5.1 (FF func); +5.1 (FF shift),0,0 routing markers; DRC no class beyond stock; LVS clean,11439
+views-fifth-pass,hand-off views of flow-fifth-pass compared with the layout on sign-off's extraction,not run,not run,not run,not run,not run,not measured

@@ -14,25 +14,22 @@ as a hard macro with the views and notes of `doc/integration.rst`.
 
 ![routed layout](doc/layout.png)
 
-Routed layout of the fourth pass (commit b87ab28 in a clean clone, run
-signoff-fourth-pass), drawn by `scripts/layout_picture.py` from
+Routed layout of the fifth pass (commit 1fe99b5 in a clean clone, run
+signoff-fifth-pass), drawn by `scripts/layout_picture.py` from
 `build/flow/results/final.odb`: the eight sync banks (orange) along the north
 edge, the six register files (green) on the south edge, the keep-out (red) at
 the north-east corner, standard cells shaded by density (fill, decap and taps
 left out), signal pins in magenta.
 
-**Status: not signed off.** The fourth pass rebuilt the layout from synthesis
-to GDS and views in a clean clone of commit 712f020, and the sign-off
-command's whole run with `--record` and the project's own checks ran on it at
-commit b87ab28, which adds only the released views, the open list and run
-records. Sign-off gave SIGNOFF OPEN: every check passes except the clock-pin
-slew at one lockup latch (91.0 ps at TT against 60 ps), listed in
-`signoff/pending`. One own check misses as well: core_clk's skew over every
-sink at SS is 86.6 ps against 80 ps, set by one sync bank's clock pin. Both
-are listed below under Open with their causes. Release 1.0 waits for
-SIGNOFF PASS, so no release has been made. Commit a7f9d59, after the run,
-changes the global route stage for the lockup latch; no layout has been
-built from it.
+**Status: not signed off.** The fifth pass rebuilt the layout from synthesis
+to GDS and views in a clean clone of commit 1090704, and `make signoff` ran
+the project's own checks and the sign-off command's whole run with `--record`
+on it at commit 1fe99b5, which adds only the released views and the open
+list. Sign-off gave SIGNOFF OPEN: every check passes except the electrical
+slew limit at FF, where 9 load pins of one high-fanout net read 0.3229 ns
+against 0.32 ns, listed in `signoff/pending`. Every own check passes and
+fails on its bad input. The item is listed below under Open with its cause.
+Release 1.0 waits for SIGNOFF PASS, so no release has been made.
 
 The RTL is frozen (the specification's RTL freeze section); its one RTL
 change since, TAPS from 8 to 6 after trial synthesis (`runs/synthesis-size.rst`),
@@ -40,40 +37,40 @@ shrank the die to 300.78 x 151.20 um.
 
 ## Targets
 
-All figures below come from run signoff-fourth-pass in `runs/`: the layout
-built in a clean clone of commit 712f020 (`make final`, then `make views`),
-judged at commit b87ab28 by one whole `signoff run
-signoff/lammergeier_sfe.toml --record` (`runs/signoff.csv`) and `make
-own-checks`. Slack is sign-off's, from its own extraction.
+All figures below come from run signoff-fifth-pass in `runs/`: the layout
+built in a clean clone of commit 1090704 (`make final`, then `make views`),
+judged at commit 1fe99b5 by `make signoff`, that is `make own-checks` and one
+whole `signoff run signoff/lammergeier_sfe.toml --record`
+(`runs/signoff.csv`). Slack is sign-off's, from its own extraction.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| Setup, SS, 5% OCV, func | slack >= 0 | +16.9 ps | met |
-| Setup, shift | slack >= 0 | +4.49 ns at SS | met |
-| Hold, func, SS / TT / FF | slack >= 0 | +19.5 / +11.1 / +4.4 ps | met |
-| Hold, shift, SS / TT / FF | slack >= 0 | +8.6 / +7.4 / +4.4 ps | met |
-| Hold at TT, own script | slack >= 0 | func +11.1 ps, shift +7.4 ps | met |
-| Hold and delay cells | <= 10% of standard-cell area | 5.22% (8,214 cells, 598.8 um2): SRAM pins 2.61%, scan shift 2.30%, same-domain functional paths 0.30%, domain crossing 0.01% (`build/flow/views/lammergeier_sfe_hold_cells.rpt`) | met |
-| Skew, core_clk, SS / TT / FF | <= 80 ps, every sink | 86.6 / 75.1 / 76.4 ps (registers alone 77.5 ps at SS) | open at SS |
-| Skew, eq_clk, SS / TT / FF | <= 80 ps | 35.6 / 32.1 / 30.4 ps | met |
-| Insertion, core_clk, SS / TT / FF | <= 350 ps | 325.7 / 258.4 / 230.2 ps | met |
-| Insertion, eq_clk, SS / TT / FF | <= 350 ps | 295.6 / 230.9 / 196.6 ps | met |
-| core_clk to eq_clk mean insertion | <= 40 ps | 7.0 / 10.4 / 13.0 ps | met |
-| SLVT share | <= 28% of cells | 7.69% (6,041 of 78,543) | met |
-| Utilization | 53% at the start | 53% at the floorplan, 55.36% routed | met |
-| Static IR drop | <= 3% per rail | 2.45% on VDD (17.2 mV), 2.18% on VSS (15.3 mV), fed at the block's M7 straps, at 140.7 mW on the workload | met (estimate) |
+| Setup, SS, 5% OCV, func | slack >= 0 | +20.8 ps | met |
+| Setup, shift | slack >= 0 | +4.50 ns at SS | met |
+| Hold, func, SS / TT / FF | slack >= 0 | +17.9 / +9.5 / +5.1 ps | met |
+| Hold, shift, SS / TT / FF | slack >= 0 | +9.0 / +7.3 / +5.1 ps | met |
+| Hold at TT, own script | slack >= 0 | func +9.5 ps, shift +7.3 ps | met |
+| Hold and delay cells | <= 10% of standard-cell area | 5.01% (7,858 cells, 572.9 um2): SRAM pins 2.49%, scan shift 2.21%, same-domain functional paths 0.29%, domain crossing 0.02% (`build/flow/views/lammergeier_sfe_hold_cells.rpt`) | met |
+| Skew, core_clk, SS / TT / FF | <= 80 ps, every sink | 74.6 / 70.8 / 70.9 ps | met |
+| Skew, eq_clk, SS / TT / FF | <= 80 ps | 39.1 / 35.4 / 33.5 ps | met |
+| Insertion, core_clk, SS / TT / FF | <= 350 ps | 312.2 / 252.9 / 223.5 ps | met |
+| Insertion, eq_clk, SS / TT / FF | <= 350 ps | 298.7 / 233.9 / 199.4 ps | met |
+| core_clk to eq_clk mean insertion | <= 40 ps | 7.1 / 10.6 / 13.5 ps | met |
+| SLVT share | <= 28% of cells | 7.73% (6,041 of 78,196) | met |
+| Utilization | 53% at the start | 53% at the floorplan, 55.30% routed | met |
+| Static IR drop | <= 3% per rail | 2.45% on VDD (17.2 mV), 2.18% on VSS (15.3 mV), fed at the block's M7 straps, at 140.6 mW on the workload | met (estimate) |
 | ch_* to sym_* latency | <= 20 core_clk cycles | 13 typical, 18 worst over the twelve bench runs | met |
 | Symbol rate, 48 channels | >= 995 per 1000 eq_clk cycles | 1000 | met |
 | Bench and coverage | signoff bars; 90% of lines and branches | bench 12 of 12 runs; lines 99.6%, branches 96.3% | met |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | met |
 | Gate simulation | every run from four starts, both netlists | 24 of 24 runs, both netlists, from three random starts and all ones | met |
 | Equivalence, RTL match, structure, crossings, size | signoff | all pass: 13,865 registers proved against the synthesised netlist, 14,202 against the RTL; 498 crossings; 69,086 cells at synthesis | met |
-| Placement, macros, grid, power | signoff | all pass; 78,543 standard cells; power 140.7 mW on the workload (an estimate, with the macros' stated power) | met |
+| Placement, macros, grid, power | signoff | all pass; 78,196 standard cells; power 140.6 mW on the workload (an estimate, with the macros' stated power) | met |
 | Constraints, exceptions, SDC, parasitics, corners | signoff | all pass | met |
-| Clocks | clock-pin slew at TT <= 60 ps; port-register skew | 91.0 ps at scan_lockup_0_0/CLK, one pin of 13,867, in both modes; port skew within its bound in both modes | open |
-| Electrical | signoff | no slew or capacitance miss; worst slew 0.3021 ns at SS against 0.32 ns | met |
-| Routing | no marker, no open or short | no marker, open or short (router converged at its sixth iteration) | met |
-| DRC | no class beyond a stock block's | no class beyond a stock block's in 100 of the die's 496 windows (39,069 markers in 16 rules that stock blocks break too) | met |
+| Clocks | clock-pin slew at TT <= 60 ps; port-register skew | 43.3 ps at worst; port skew within its bound in both modes | met |
+| Electrical | signoff: slew <= 0.32 ns, capacitance | 9 pins over at FF, worst 0.3229 ns, all on one net; SS and TT within the limit (0.3073 and 0.3045 ns); no capacitance miss | open at FF |
+| Routing | no marker, no open or short | no marker, open or short (the router reached none after seven iterations) | met |
+| DRC | no class beyond a stock block's | no class beyond a stock block's in 100 of the die's 496 windows (39,217 markers in 16 rules that stock blocks break too) | met |
 | LVS | no open or short | every wire traced, no open or short | met |
 | Hand-off views | committed views equal the rebuilt ones | LEF and the three Liberty models equal | met |
 | Scan shift, own simulation | every chain | 16 chains, 13,851 flops, shift through all | met |
@@ -93,7 +90,7 @@ delay cells by cause. The abstract and the three models are committed under
 them to the ones it rebuilds. The integration notes (`doc/integration.rst`)
 give the outline, pins, keep-out, clock and reset requirements, scan, power
 and what each chip-level SDC changes, each with its figure and run; run
-views-fourth-pass compares the models with the layout.
+views-fifth-pass compares the models with the layout.
 
 ## Tools
 
@@ -136,16 +133,17 @@ with its own checks (constraints that match nothing, unconstrained endpoints,
 macros, supplies in func and in shift, and the floorplan and scan check, which
 must also fail on a database with a cell in the keep-out, side by side), and
 `signoff run --early` on the placed database. `.ci/run` installs what it
-needs and calls it. On a clean clone of commit 712f020, with an empty HOME, `.ci/run`
-took 34.5 minutes at the lowest priority beside a flow run at eight threads;
-its stage times add up to about 29 minutes on an idle machine, of which
+needs and calls it. Its last measured run, of commit b983c02 on the CI
+machine with an empty HOME, took 1,478 s (24.6 minutes); in a clean clone on
+the build machine its stage times add up to about 29 minutes, of which
 timing-driven global placement is about 15 (`runs/flow-fourth-pass.rst`, CI
 time).
 
 The flow's stages build under `build/flow/`, each from the one before:
 `make synth`, `floorplan`, `place`, `cts` (tree, func repair, then shift
-hold on a global route of its own), `global-route` (which first moves each
-scan lockup latch beside the flop it feeds), `detail-route` (14 threads,
+hold on a global route of its own), `global-route` (which first moves a scan
+lockup latch beside the flop it feeds where its own tree has a leaf within
+20 um), `detail-route` (14 threads,
 about 34 GB, alone on the machine), `eco` (shift then func rounds of
 threshold-voltage swaps chosen on extracted parasitics, with a slew round and
 5 ps of hold margin), `final` (fill, netlist, SPEF), `gds` and `views`.
@@ -175,38 +173,22 @@ Flow notes:
 
 ## Open
 
-- **Clock-pin slew at one lockup latch** (sign-off, `signoff/pending`):
-  91.0 ps at TT against 60 ps at `scan_lockup_0_0/CLK`, where chain 0 passes
-  from apb_clk into core_clk. The global route stage moves each lockup latch
-  beside the flop it feeds and clocks it from the nearest leaf of its own
-  tree; for this latch the flop is in the south-west corner and the nearest
-  apb_clk leaf 114 um away, so the long wire moved onto its clock pin. The
-  stage now leaves a latch where the stitch put it when its tree has no leaf
-  within 20 um of the new place (commit a7f9d59, later than the run's). A
-  global route of the same placement with that change kept this latch in
-  place and still moved chain 15's; every slack was as before, and the
-  latch's clock pin read 27.4 ps on placement parasitics. That change has not
-  been through detailed routing or sign-off.
-- **core_clk skew over every sink at SS** (own check): 86.6 ps against
-  80 ps; the registers alone spread 77.5 ps. The latest sink is the clock pin
-  of sync bank 4 at 325.7 ps, 46.8 ps after the registers' mean. Each macro
-  clock pin gets a buffer of its own, fed from the register-tree net within
-  50 um of the pin whose arrival best meets a target 25 ps ahead of the
-  registers' mean. The sync banks' pins lie on the north edge, where no such
-  net arrives early enough: already at the tree stage, on placement
-  estimates, the eight banks came 19 to 49 ps after the registers' mean
-  instead of ahead of it, bank 4 last, fed from a leaf net one level below
-  the nets that feed its neighbours (`build/flow/logs/5_1_tree.log`). The
-  search is the next pass's change (an earlier tree level, or a longer reach
-  for these pins); it was not tried. TT and FF meet the limit (75.1 and
-  76.4 ps), and sign-off's clock checks, which judge port-register skew,
-  pass.
-- CI takes about 29 minutes against the 20 that it aims at; global placement
-  is half of it, and nothing in this pass shortened it.
+- **Slew at FF on one net** (sign-off, `signoff/pending`): 9 of the 89 load
+  pins of net3699, a select net of sync bank 7's read-data multiplexer
+  driven by one BUFx10 SLVT buffer with 90 to 109 fF of load, read
+  0.3229 ns at FF against 0.32 ns, in both modes. The same pins read
+  0.3045 ns at TT and pass at SS; sign-off extracts every corner with the
+  same rules, and why the fast corner reads the larger slew was not traced.
+  The ECO swaps threshold-voltage flavours only, and this driver is already
+  SLVT, so the net has to be split (a fanout bound or a second driver)
+  before detailed routing; that was not tried (`runs/flow-fifth-pass.rst`).
+- CI takes 24.6 minutes on the CI machine against the 20 that it aims at;
+  timing-driven global placement is about half of it, and nothing has
+  shortened it.
 - The Liberty models are fitted to the layout's port slack on the flow's
   extraction, and differ from the layout on sign-off's extraction by
-  at most 1.3 ps, at the outputs (run views-fourth-pass). Their check arcs are scalar and
-  were found with an ideal edge at each input.
+  at most 1.3 ps, at the outputs (run views-fifth-pass). Their check arcs are
+  scalar and were found with an ideal edge at each input.
 - The APB read-data rule of the interface manual (apb_prdata changes only
   when apb_pready rises) was taken from the design's behaviour, not from the
   requirements, which leave the bus between transfers open.
@@ -214,9 +196,12 @@ Flow notes:
   them is an estimate, the macro clock pins' insertion and the power and IR
   drop among them.
 - The ECO stage swaps threshold-voltage flavours only. Its shift hold rounds
-  reached +0.7 ps on the flow's own view of shift, short of their 5 ps
+  reached -0.4 ps on the flow's own view of shift, short of their 5 ps
   margin, because the paths left start at scan_enable, which sign-off holds
-  by case analysis; sign-off read shift hold at +4.4 ps.
+  by case analysis; sign-off read shift hold at +5.1 ps.
+- The macro clock buffers' feed search starts from an assumed buffer delay
+  of 18 ps where the buffer takes 44 to 54 ps into a macro clock pin at SS;
+  its measuring rounds make up for it (`runs/flow-fifth-pass.rst`).
 - Known behaviour listed in the specification and bench: a loop integrator
   driven into saturation by extreme gains stays there until a core reset,
   because APPLY does not clear it; the timing loop starting at Gardner's
