@@ -172,10 +172,17 @@ run, read 9 load pins over the 0.32 ns slew limit at FF in both modes, the
 worst at 0.3229 ns, all on one net: net3699, driven by one BUFx10 SLVT buffer
 (place3699) with 89 loads (NAND2 and OAI21 gates of sync bank 7's read-data
 multiplexer) and 90 to 109 fF, within about 10 um of its driver. The same
-pins read 0.3045 ns at TT and pass at SS. Sign-off extracts every corner
-with the same rules, so the difference between the corners comes from the
-cells' timing tables; why the fast corner reads the larger slew here was not
-traced. The func ECO's slew round, which
+pins read 0.3045 ns at TT and pass at SS. A timing run of the finished
+database at FF alone, on sign-off's FF extraction, reads 34.4 ps at the
+driver's output, 56.3 ps at its nearest load and 322.9 ps at _099165_/A2:
+the slew is made in the wire. Summed along sign-off's extraction of the
+net (235 resistors, 6.98 kohm in all), the resistance from the driver's
+output to the nine pins over the limit is 2.29 to 2.40 kohm, against a
+median of 1.33 kohm over the net's loads, so these pins hang at the ends of
+the most resistive branches of a net with about 100 fF on it. Sign-off
+extracts every corner with the same rules; why the fast corner reads a
+larger slew than the typical one at those pins, with a faster driver, was
+not traced. The func ECO's slew round, which
 searches at a limit 5% tight, listed these pins at 313 ps on its own
 extraction, and their driver is already of the fastest flavour, so the
 flavour-only ECO cannot mend it. Splitting the net (a fanout bound in the

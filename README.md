@@ -177,8 +177,11 @@ Flow notes:
   pins of net3699, a select net of sync bank 7's read-data multiplexer
   driven by one BUFx10 SLVT buffer with 90 to 109 fF of load, read
   0.3229 ns at FF against 0.32 ns, in both modes. The same pins read
-  0.3045 ns at TT and pass at SS; sign-off extracts every corner with the
-  same rules, and why the fast corner reads the larger slew was not traced.
+  0.3045 ns at TT and pass at SS. The slew is made in the wire: at FF the
+  driver's output reads 34.4 ps, and the nine pins sit at the ends of the
+  net's most resistive branches, 2.29 to 2.40 kohm from the driver on
+  sign-off's extraction against a median of 1.33 kohm. Why FF reads more
+  than TT there was not traced.
   The ECO swaps threshold-voltage flavours only, and this driver is already
   SLVT, so the net has to be split (a fanout bound or a second driver)
   before detailed routing; that was not tried (`runs/flow-fifth-pass.rst`).
