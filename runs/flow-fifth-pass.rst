@@ -171,7 +171,7 @@ Sign-off's electrical check, run on the finished layout before the whole
 run, read 9 load pins over the 0.32 ns slew limit at FF in both modes, the
 worst at 0.3229 ns, all on one net: net3699, driven by one BUFx10 SLVT buffer
 (place3699) with 89 loads (NAND2 and OAI21 gates of sync bank 7's read-data
-multiplexer) and 90 to 109 fF, within about 10 um of its driver. The same
+multiplexer) and 90 to 109 fF. The same
 pins read 0.3045 ns at TT and pass at SS. A timing run of the finished
 database at FF alone, on sign-off's FF extraction, reads 34.4 ps at the
 driver's output, 56.3 ps at its nearest load and 322.9 ps at _099165_/A2:
