@@ -92,6 +92,13 @@ pin_access
 global_route -congestion_iterations 30 -congestion_report_file $reports/6_1_congestion.rpt -verbose
 
 # repair on routed parasitics
+# Fanout bound: on the fifth pass the one slew miss after routing (0.323 ns at FF) was at the far loads
+# of a sync bank read-data mux select, 89 loads packed in 9 x 13 um. The router chained them on M2
+# and M3 through 255 vias, up to 2.4 kohm from the driver, where the global-route estimate had read
+# 156 to 172 ps, so no slew margin would have caught it. On that layout's extraction at FF, the next
+# worst net read 273 ps (2 loads on a long wire), the next worst net above 64 loads 243 ps, and none of
+# 17 to 64 loads more than 258 ps. The bound splits the 21 signal nets that had over 64 loads here.
+set_max_fanout 64 [current_design]
 estimate_parasitics -global_routing
 repair_design_with_scan_controls 20
 global_route -start_incremental
