@@ -184,8 +184,18 @@ extracts every corner with the same rules; why the fast corner reads a
 larger slew than the typical one at those pins, with a faster driver, was
 not traced. The func ECO's slew round, which
 searches at a limit 5% tight, listed these pins at 313 ps on its own
-extraction, and their driver is already of the fastest flavour, so the
-flavour-only ECO cannot mend it. Splitting the net (a fanout bound in the
+extraction, and their driver is now of the fastest flavour, so the
+flavour-only ECO cannot mend it.
+
+Correction, read after this record was written: the driver was LVT when the
+ECO's slew round listed these pins at 313 ps (its swap lists give
+BUFx10_ASAP7_75t_L after the shift round and BUFx10_ASAP7_75t_SL after the
+func round), so that round swapped it to SLVT itself, and the pins then read
+322.9 ps at FF on the same extraction (a timing run of ``6_4_eco.odb`` at FF
+with ``6_4_eco.spef``), as sign-off reads them: on this net the faster
+driver raised the far loads' slew by about 10 ps. The global-route estimate
+also reads these pins higher at FF (156 to 172 ps) than at SS (121 to 143 ps)
+and TT, so the fast corner's excess is not made by the extraction. Splitting the net (a fanout bound in the
 repair at placement or global route, or a second buffer) changes the
 placement and needs another pass from global route at least; it was not
 tried in this pass, and the item is listed in ``signoff/pending``.
