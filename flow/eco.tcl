@@ -17,7 +17,12 @@ read_mode_sdc $mode
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set spef [file join $build_dir $output.spef]
 write_spef $spef
-read_spef $spef
+# One read for each corner: read once in this three-corner session, the extraction gave SS its own
+# figures, but the far loads of an 89-load net read 290 ps at TT (310 read per corner) and 64 ps at
+# FF, no more than their driver's output, where FF alone, like sign-off, reads 326 ps.
+foreach corner {ss tt ff} {
+    read_spef -corner $corner $spef
+}
 report_checks -path_delay min -scenes ff -group_path_count 3 -sort_by_slack > $reports/${output}_before_hold.rpt
 report_checks -path_delay max -scenes ss -group_path_count 3 -sort_by_slack > $reports/${output}_before_setup.rpt
 

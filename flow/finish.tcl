@@ -28,5 +28,8 @@ write_spef $results/final.spef
 
 set ::clock_tree_built 1
 read_sdc $func_sdc
-read_spef $results/final.spef
+# one read for each corner: read once, the extraction does not reach the fast corner (flow/eco.tcl)
+foreach corner {ss ff} {
+    read_spef -corner $corner $results/final.spef
+}
 report_stage final

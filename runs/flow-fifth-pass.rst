@@ -190,12 +190,11 @@ flavour-only ECO cannot mend it.
 Correction, read after this record was written: the driver was LVT when the
 ECO's slew round listed these pins at 313 ps (its swap lists give
 BUFx10_ASAP7_75t_L after the shift round and BUFx10_ASAP7_75t_SL after the
-func round), so that round swapped it to SLVT itself, and the pins then read
-322.9 ps at FF on the same extraction (a timing run of ``6_4_eco.odb`` at FF
-with ``6_4_eco.spef``), as sign-off reads them: on this net the faster
-driver raised the far loads' slew by about 10 ps. The global-route estimate
-also reads these pins higher at FF (156 to 172 ps) than at SS (121 to 143 ps)
-and TT, so the fast corner's excess is not made by the extraction. Splitting the net (a fanout bound in the
-repair at placement or global route, or a second buffer) changes the
-placement and needs another pass from global route at least; it was not
-tried in this pass, and the item is listed in ``signoff/pending``.
+func round), so that round made it SLVT itself. The 313 ps was the SS figure:
+the ECO session read the extraction once for its three corners, and at FF
+the far loads then read 64 ps, no more than the driver's output, where a
+session that reads it once for each corner gives 313.1, 309.6 and 325.9 ps
+at SS, TT and FF with the LVT driver (``6_3_eco_shift.odb`` with
+``6_4_eco.spef``), as sign-off reads FF. The round never saw the FF figure.
+The global-route estimate also reads these pins higher at FF (156 to 172 ps)
+than at SS (121 to 143 ps) and TT.
