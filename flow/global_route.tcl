@@ -101,6 +101,20 @@ global_route -congestion_iterations 30 -congestion_report_file $reports/6_1_cong
 set_max_fanout 64 [current_design]
 estimate_parasitics -global_routing
 repair_design_with_scan_controls 20
+# The repair gives each split a BUFx2 with 64 of the loads, spread over the whole cluster as before. On
+# the sixth pass the loads of 19 of those 22 BUFx2 read over 304 ps after routing, up to 464 ps, though
+# the estimate here had passed them. Each takes the size that drove net3699's 89 loads, a BUFx10, and
+# the repair runs again for the drivers that now see its larger input.
+set fanout_buffers 0
+foreach inst [$block getInsts] {
+    if {[string match fanout* [$inst getName]] && [string match BUFx2_* [[$inst getMaster] getName]]} {
+        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */BUFx10_ASAP7_75t_L] 0]
+        incr fanout_buffers
+    }
+}
+puts "fanout bound: $fanout_buffers fanout buffers sized to BUFx10"
+estimate_parasitics -global_routing
+repair_design_with_scan_controls 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_1_congestion_repair_design.rpt
