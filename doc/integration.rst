@@ -8,9 +8,9 @@ pins, and times its ports from the Liberty models. Port functions and
 registers are in the interface manual.
 
 Figures measured on a layout are followed by the run that measured them, in
-brackets: [signoff-fifth-pass] is the sign-off run on the layout of commit
-1fe99b5 (the flow of commit 1090704 with the released views), and
-[views-fifth-pass] the views of that layout and their comparison with it.
+brackets: [signoff-seventh-pass] is the sign-off run on the layout of commit
+c7d25de (the flow of commit d579a79 with the released views), and
+[views-seventh-pass] the views of that layout and their comparison with it.
 They are made again on a new layout by ``make signoff`` and
 ``make views-compare``.
 
@@ -55,7 +55,7 @@ side. A 30 x 30 um area in the north-east corner (x from 270.78 um, y from
 cell, supply strap or wire of the block, and the abstract leaves it out of
 every obstruction, so the chip level can place the monitor there and route to
 it on any layer. The nearest signal pin, pe_value[9], is 73.3 um from that
-corner [views-fifth-pass].
+corner [views-seventh-pass].
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +89,7 @@ corner [views-fifth-pass].
 
 Pins are 0.024 x 0.192 um on M5 and 0.192 x 0.024 um on M4, at the die edge
 and on the routing tracks. The positions are those of the abstract
-[views-fifth-pass]. Signals inside the block use M1 to M7. M8 and M9
+[views-seventh-pass]. Signals inside the block use M1 to M7. M8 and M9
 are free over the whole outline for the chip level's supply grid.
 
 Clocks
@@ -131,25 +131,25 @@ give the skew that the crossings tolerate:
      - eq_clk may lag by
      - eq_clk may lead by
    * - SS
-     - 306.5 / 99.0 ps
-     - 108.4 / 68.5 ps
-     - 99.0 ps
-     - 68.5 ps
+     - 304.6 / 101.8 ps
+     - 105.7 / 65.8 ps
+     - 101.8 ps
+     - 65.8 ps
    * - TT
-     - 333.2 / 67.1 ps
-     - 371.2 / 32.1 ps
-     - 67.1 ps
-     - 32.1 ps
+     - 330.5 / 69.5 ps
+     - 369.3 / 29.5 ps
+     - 69.5 ps
+     - 29.5 ps
    * - FF
-     - 345.4 / 48.5 ps
-     - 511.3 / 9.7 ps
-     - 48.5 ps
-     - 9.7 ps
+     - 342.8 / 50.9 ps
+     - 510.8 / 7.2 ps
+     - 50.9 ps
+     - 7.2 ps
 
-All figures are [views-fifth-pass], on sign-off's extraction.
+All figures are [views-seventh-pass], on sign-off's extraction.
 
 The chip level must therefore bring eq_clk's rising edge to its pin no more
-than 48.5 ps after core_clk's and no more than 9.7 ps before it, at every
+than 50.9 ps after core_clk's and no more than 7.2 ps before it, at every
 corner. Both bounds bind at FF: the lag through the hold of the core_clk to
 eq_clk paths, the lead through the hold of the eq_clk to core_clk paths.
 
@@ -167,30 +167,30 @@ their clock pins' clock-tree-path arcs.
      - TT earliest / latest / mean
      - FF earliest / latest / mean
    * - core_clk
-     - 204.0 / 291.2 / 250.6 ps
-     - 160.1 / 239.3 / 201.0 ps
-     - 136.8 / 214.0 / 176.1 ps
+     - 204.7 / 293.9 / 252.4 ps
+     - 160.7 / 241.7 / 202.6 ps
+     - 137.3 / 216.2 / 177.6 ps
    * - eq_clk
-     - 227.4 / 277.8 / 244.7 ps
-     - 177.3 / 220.3 / 191.3 ps
-     - 150.8 / 190.0 / 163.5 ps
+     - 227.5 / 277.8 / 244.9 ps
+     - 177.3 / 220.3 / 191.5 ps
+     - 150.8 / 190.0 / 163.8 ps
    * - apb_clk
-     - 116.0 / 147.7 / 131.3 ps
-     - 90.8 / 120.1 / 104.3 ps
-     - 77.3 / 106.7 / 90.6 ps
+     - 117.2 / 146.3 / 131.1 ps
+     - 92.2 / 118.6 / 104.2 ps
+     - 78.8 / 105.1 / 90.4 ps
    * - scan_clk, in shift
-     - 253.4 / 356.7 / 303.0 ps
-     - 196.7 / 278.8 / 239.3 ps
-     - 166.1 / 244.2 / 206.3 ps
+     - 254.2 / 356.7 / 304.7 ps
+     - 197.3 / 279.5 / 240.8 ps
+     - 166.7 / 246.4 / 207.7 ps
 
-All figures are [views-fifth-pass], from an ideal edge at the pin: the
+All figures are [views-seventh-pass], from an ideal edge at the pin: the
 earliest is the early analysis at the earliest sink, the latest the late
 analysis at the latest sink. The block's own clock tree check drives each
 clock pin from a BUFx4_ASAP7_75t_L, as sign-off does, and reads core_clk's
 latest arrival 21.0, 13.6 and 9.5 ps later at SS, TT and FF. In that check
 every SRAM clock pin lies within the registers' spread, and core_clk's skew
-over every sink is 74.6, 70.8 and 70.9 ps at SS, TT and FF against the
-block's 80 ps [signoff-fifth-pass].
+over every sink is 76.6, 72.7 and 72.6 ps at SS, TT and FF against the
+block's 80 ps [signoff-seventh-pass].
 
 Timing models
 =============
@@ -220,7 +220,7 @@ none. VDD and VSS are supply pins, and the area is the outline's.
 Check arcs are scalar, found with an ideal edge at each input, and the output
 arcs follow the load. The block was signed off with a BUFx4_ASAP7_75t_L
 driving every input, so a chip-level driver should be no weaker. The
-comparison of the models with the layout is in run views-fifth-pass.
+comparison of the models with the layout is in run views-seventh-pass.
 
 Chip-level constraints
 ======================
@@ -296,7 +296,7 @@ three clock muxes pass scan_clk to all three trees.
 
    * - Chain
      - Ports
-     - Flops [signoff-fifth-pass]
+     - Flops [signoff-seventh-pass]
      - Domains in shift order
    * - 0
      - scan_in[0], scan_out[0]
@@ -323,12 +323,12 @@ apb_clk domain and passes into core_clk, and chain 15 passes from core_clk
 into eq_clk, each through a lockup latch (a DLL cell, sized by repair) that
 holds the last flop of the earlier domain until the falling edge. The reset
 synchronizers are not on the chains. Shift meets hold at every corner,
-+5.1 ps at FF [signoff-fifth-pass]. Chain 0's lockup latch stays beside the
++5.0 ps at FF [signoff-seventh-pass]. Chain 0's lockup latch stays beside the
 last apb_clk flop, where the stitch put it, since no apb_clk leaf lies within
 20 um of the first core_clk flop; chain 15's latch was moved beside the first
 eq_clk flop and is clocked from a core_clk leaf there. Every clock pin,
 lockup latches included, meets sign-off's clock-pin slew limit
-[signoff-fifth-pass].
+[signoff-seventh-pass].
 
 Power
 =====
@@ -337,13 +337,13 @@ The block's supply pins are its M7 straps, 0.544 um wide and upright, VSS and
 VDD in turn 5.4 um apart, so each net repeats every 10.8 um across the core:
 28 VSS and 27 VDD straps from x = 3.888 um to 296.032 um, each from
 y = 2.151 um to 149.049 um except the five under the keep-out (x from
-273.888 um), which end at 121.128 um [views-fifth-pass]. The chip level connects
+273.888 um), which end at 121.128 um [views-seventh-pass]. The chip level connects
 them from its M8 and M9 grid, which the block leaves free.
 
 The static IR drop was found with every strap held at its supply along its
 whole length, which stands for an M8 and M9 grid of no resistance touching
-every strap. On the workload of 140.6 mW at TT [signoff-fifth-pass] it was
-2.45% on VDD (17.2 mV) and 2.18% on VSS (15.3 mV) [signoff-fifth-pass]. The
+every strap. On the workload of 140.6 mW at TT [signoff-seventh-pass] it was
+2.45% on VDD (17.2 mV) and 2.18% on VSS (15.3 mV) [signoff-seventh-pass]. The
 drop of the chip level's own grid down to the straps adds to this. The
 block's share of the 3% limit is the whole 3% unless the top level sets a
 smaller share, so the two levels must agree on how the limit is divided
@@ -352,7 +352,7 @@ before the top grid is drawn.
 The power figure takes the SRAM macros at the specification's 3 mW for each
 fakeram_256x128 and 1.5 mW for each fakeregfile_64x64, 33 mW for the 14,
 as stated to sign-off. Sign-off's report puts 90.6 mW of the 140.6 mW in its
-macro group [signoff-fifth-pass].
+macro group [signoff-seventh-pass].
 
 Estimates
 =========

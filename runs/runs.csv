@@ -22,3 +22,8 @@ views-fourth-pass,hand-off views of flow-fourth-pass compared with the layout on
 flow-fifth-pass,clean clone of 1090704: synthesis to GDS and views,+20.8 (flow extraction),0,+3.4 (FF func); -0.4 (FF shift; flow view),0,0 router markers,11439
 signoff-fifth-pass,whole signoff run --record on the layout of flow-fifth-pass at 1fe99b5,+20.8,0,+5.1 (FF func); +5.1 (FF shift),0,0 routing markers; DRC no class beyond stock; LVS clean,11439
 views-fifth-pass,hand-off views of flow-fifth-pass compared with the layout on sign-off's extraction,not run,not run,not run,not run,not run,not measured
+flow-sixth-pass,clean clone of 69e5760: global route to the finished database (stages before it from flow-fifth-pass),+14.4 (flow extraction),0,+5.0 (FF func); -0.2 (FF shift; flow view),0,0 router markers,11441
+signoff-sixth-pass-probe,signoff --only slack electrical clocks on the layout of flow-sixth-pass at 69e5760,+14.4,0,+5.0 (FF func); +4.8 (TT shift),0,not run,11441
+flow-seventh-pass,clean clone of d579a79: global route to GDS and views (stages before it from flow-fifth-pass),+16.7 (flow extraction),0,+5.0 (FF func); 0.0 (FF shift; flow view),0,0 router markers,11443
+signoff-seventh-pass,whole signoff run --record on the layout of flow-seventh-pass at c7d25de: SIGNOFF PASS,+16.7,0,+5.0 (FF func); +5.0 (FF shift),0,0 routing markers; DRC no class beyond stock; LVS clean,11443
+views-seventh-pass,hand-off views of flow-seventh-pass compared with the layout on sign-off's extraction,not run,not run,not run,not run,not run,not measured

@@ -1,16 +1,16 @@
 name,figure,value
 lammergeier_sfe,bench_latency_cycles,13
 lammergeier_sfe,bench_symbol_rate_permille,1000
-lammergeier_sfe,cell_area_um2,11438.9
+lammergeier_sfe,cell_area_um2,11443.4
 lammergeier_sfe,core_area_um2,43544
 lammergeier_sfe,die_area_um2,45477.9
 lammergeier_sfe,excepted_endpoints,6704
 lammergeier_sfe,exceptions,20
-lammergeier_sfe,hold_slack_ns,0.005128
+lammergeier_sfe,hold_slack_ns,0.00501
 lammergeier_sfe,max_delays_ns,14.9679
 lammergeier_sfe,period_ns,0.967867
-lammergeier_sfe,power_mw,140.581
-lammergeier_sfe,setup_slack_ns,0.020827
+lammergeier_sfe,power_mw,140.621
+lammergeier_sfe,setup_slack_ns,0.016736
 lammergeier_sfe,synth_cells,69086
 lammergeier_sfe,timed_endpoints,58751
-lammergeier_sfe,wire_length_um,591620
+lammergeier_sfe,wire_length_um,591890
