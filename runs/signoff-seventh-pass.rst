@@ -23,7 +23,12 @@ How it was run
   (run flow-seventh-pass). The row was taken out before the whole run.
 - The lock check is N/A in this clone, which has no locked limits beside it
   to compare; the limits file in ``signoff/`` is the locked one.
-- The release run (``signoff run --release``) was not made on this build.
+- The release run, ``signoff run signoff/lammergeier_sfe.toml --release -j 9``,
+  was then made on the same build (about 36 minutes) and ended with::
+
+      SIGNOFF PASS lammergeier_sfe: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+  its record check finding the figures within 2% of ``runs/signoff.csv``.
 
 Verdict
 =======

@@ -14,22 +14,29 @@ as a hard macro with the views and notes of `doc/integration.rst`.
 
 ![routed layout](doc/layout.png)
 
-Routed layout of the fifth pass (commit 1fe99b5 in a clean clone, run
-signoff-fifth-pass), drawn by `scripts/layout_picture.py` from
+Routed layout of the seventh pass (commit c7d25de in a clean clone, run
+signoff-seventh-pass), drawn by `scripts/layout_picture.py` from
 `build/flow/results/final.odb`: the eight sync banks (orange) along the north
 edge, the six register files (green) on the south edge, the keep-out (red) at
 the north-east corner, standard cells shaded by density (fill, decap and taps
 left out), signal pins in magenta.
 
-**Status: not signed off.** The fifth pass rebuilt the layout from synthesis
-to GDS and views in a clean clone of commit 1090704, and `make signoff` ran
-the project's own checks and the sign-off command's whole run with `--record`
-on it at commit 1fe99b5, which adds only the released views and the open
-list. Sign-off gave SIGNOFF OPEN: every check passes except the electrical
-slew limit at FF, where 9 load pins of one high-fanout net read 0.3229 ns
-against 0.32 ns, listed in `signoff/pending`. Every own check passes and
-fails on its bad input. The item is listed below under Open with its cause.
-Release 1.0 waits for SIGNOFF PASS, so no release has been made.
+**Status: Release 1.0, signed off at commit c7d25de.** The seventh pass rebuilt the
+layout from global route to GDS and views in a clean clone of commit d579a79,
+and `make signoff` ran the project's own checks and the sign-off command's
+whole run with `--record` on it at commit c7d25de, which adds only the
+released views and the emptied open list. Sign-off gave
+
+    SIGNOFF PASS lammergeier_sfe: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+with `signoff/pending` empty, and every own check passes and fails on its
+bad input (run signoff-seventh-pass). The release run on the same build,
+`signoff run signoff/lammergeier_sfe.toml --release`, ended with
+
+    SIGNOFF PASS lammergeier_sfe: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+so **Release 1.0 is commit c7d25de, run signoff-seventh-pass**; later commits
+add records, notes and the CI setting only.
 
 The RTL is frozen (the specification's RTL freeze section); its one RTL
 change since, TAPS from 8 to 6 after trial synthesis (`runs/synthesis-size.rst`),
@@ -37,27 +44,29 @@ shrank the die to 300.78 x 151.20 um.
 
 ## Targets
 
-All figures below come from run signoff-fifth-pass in `runs/`: the layout
-built in a clean clone of commit 1090704 (`make final`, then `make views`),
-judged at commit 1fe99b5 by `make signoff`, that is `make own-checks` and one
-whole `signoff run signoff/lammergeier_sfe.toml --record`
-(`runs/signoff.csv`). Slack is sign-off's, from its own extraction.
+All figures below come from run signoff-seventh-pass in `runs/`: the layout
+built in a clean clone of commit d579a79 (`make final`, then `make views`;
+the stages before global route are the fifth pass's build of commit 1090704,
+whose inputs are unchanged, `runs/flow-seventh-pass.rst`), judged at commit
+c7d25de by `make signoff`, that is `make own-checks` and one whole
+`signoff run signoff/lammergeier_sfe.toml --record` (`runs/signoff.csv`).
+Slack is sign-off's, from its own extraction.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| Setup, SS, 5% OCV, func | slack >= 0 | +20.8 ps | met |
+| Setup, SS, 5% OCV, func | slack >= 0 | +16.7 ps | met |
 | Setup, shift | slack >= 0 | +4.50 ns at SS | met |
-| Hold, func, SS / TT / FF | slack >= 0 | +17.9 / +9.5 / +5.1 ps | met |
-| Hold, shift, SS / TT / FF | slack >= 0 | +9.0 / +7.3 / +5.1 ps | met |
-| Hold at TT, own script | slack >= 0 | func +9.5 ps, shift +7.3 ps | met |
-| Hold and delay cells | <= 10% of standard-cell area | 5.01% (7,858 cells, 572.9 um2): SRAM pins 2.49%, scan shift 2.21%, same-domain functional paths 0.29%, domain crossing 0.02% (`build/flow/views/lammergeier_sfe_hold_cells.rpt`) | met |
-| Skew, core_clk, SS / TT / FF | <= 80 ps, every sink | 74.6 / 70.8 / 70.9 ps | met |
+| Hold, func, SS / TT / FF | slack >= 0 | +20.8 / +12.9 / +5.0 ps | met |
+| Hold, shift, SS / TT / FF | slack >= 0 | +8.8 / +6.0 / +5.0 ps | met |
+| Hold at TT, own script | slack >= 0 | func +12.9 ps, shift +6.0 ps | met |
+| Hold and delay cells | <= 10% of standard-cell area | 5.01% (7,858 cells, 572.8 um2): SRAM pins 2.49%, scan shift 2.21%, same-domain functional paths 0.29%, domain crossing 0.02% (`build/flow/views/lammergeier_sfe_hold_cells.rpt`) | met |
+| Skew, core_clk, SS / TT / FF | <= 80 ps, every sink | 76.6 / 72.7 / 72.6 ps | met |
 | Skew, eq_clk, SS / TT / FF | <= 80 ps | 39.1 / 35.4 / 33.5 ps | met |
-| Insertion, core_clk, SS / TT / FF | <= 350 ps | 312.2 / 252.9 / 223.5 ps | met |
-| Insertion, eq_clk, SS / TT / FF | <= 350 ps | 298.7 / 233.9 / 199.4 ps | met |
-| core_clk to eq_clk mean insertion | <= 40 ps | 7.1 / 10.6 / 13.5 ps | met |
-| SLVT share | <= 28% of cells | 7.73% (6,041 of 78,196) | met |
-| Utilization | 53% at the start | 53% at the floorplan, 55.30% routed | met |
+| Insertion, core_clk, SS / TT / FF | <= 350 ps | 314.9 / 255.3 / 225.7 ps | met |
+| Insertion, eq_clk, SS / TT / FF | <= 350 ps | 298.8 / 233.9 / 199.4 ps | met |
+| core_clk to eq_clk mean insertion | <= 40 ps | 8.8 / 12.1 / 14.7 ps | met |
+| SLVT share | <= 28% of cells | 7.72% (6,039 of 78,218) | met |
+| Utilization | 53% at the start | 53% at the floorplan, 55.31% routed | met |
 | Static IR drop | <= 3% per rail | 2.45% on VDD (17.2 mV), 2.18% on VSS (15.3 mV), fed at the block's M7 straps, at 140.6 mW on the workload | met (estimate) |
 | ch_* to sym_* latency | <= 20 core_clk cycles | 13 typical, 18 worst over the twelve bench runs | met |
 | Symbol rate, 48 channels | >= 995 per 1000 eq_clk cycles | 1000 | met |
@@ -65,18 +74,16 @@ whole `signoff run signoff/lammergeier_sfe.toml --record`
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | met |
 | Gate simulation | every run from four starts, both netlists | 24 of 24 runs, both netlists, from three random starts and all ones | met |
 | Equivalence, RTL match, structure, crossings, size | signoff | all pass: 13,865 registers proved against the synthesised netlist, 14,202 against the RTL; 498 crossings; 69,086 cells at synthesis | met |
-| Placement, macros, grid, power | signoff | all pass; 78,196 standard cells; power 140.6 mW on the workload (an estimate, with the macros' stated power) | met |
+| Placement, macros, grid, power | signoff | all pass; 78,218 standard cells; power 140.6 mW on the workload (an estimate, with the macros' stated power) | met |
 | Constraints, exceptions, SDC, parasitics, corners | signoff | all pass | met |
-| Clocks | clock-pin slew at TT <= 60 ps; port-register skew | 43.3 ps at worst; port skew within its bound in both modes | met |
-| Electrical | signoff: slew <= 0.32 ns, capacitance | 9 pins over at FF, worst 0.3229 ns, all on one net; SS and TT within the limit (0.3073 and 0.3045 ns); no capacitance miss | open at FF |
-| Routing | no marker, no open or short | no marker, open or short (the router reached none after seven iterations) | met |
-| DRC | no class beyond a stock block's | no class beyond a stock block's in 100 of the die's 496 windows (39,217 markers in 16 rules that stock blocks break too) | met |
+| Clocks | clock-pin slew at TT <= 60 ps; port-register skew | 43.9 ps at worst; port skew within its bound in both modes | met |
+| Electrical | signoff: slew <= 0.32 ns, capacitance | no pin over in either mode at any corner: worst slew 0.3039 / 0.2832 / 0.2732 ns at SS / TT / FF; no capacitance miss | met |
+| Routing | no marker, no open or short | no marker, open or short (the router reached none after eight iterations) | met |
+| DRC | no class beyond a stock block's | no class beyond a stock block's in 100 of the die's 496 windows (39,257 markers in 16 rules that stock blocks break too) | met |
 | LVS | no open or short | every wire traced, no open or short | met |
 | Hand-off views | committed views equal the rebuilt ones | LEF and the three Liberty models equal | met |
 | Scan shift, own simulation | every chain | 16 chains, 13,851 flops, shift through all | met |
 | Four-state reset run | no unknown control output | 9,455 samples, none unknown | met |
-
-The sign-off item that is open is listed in `signoff/pending`.
 
 ## Hand-off
 
@@ -90,7 +97,7 @@ delay cells by cause. The abstract and the three models are committed under
 them to the ones it rebuilds. The integration notes (`doc/integration.rst`)
 give the outline, pins, keep-out, clock and reset requirements, scan, power
 and what each chip-level SDC changes, each with its figure and run; run
-views-fifth-pass compares the models with the layout.
+views-seventh-pass compares the models with the layout.
 
 ## Tools
 
@@ -128,16 +135,20 @@ The project needs these installed tools and nothing else from outside:
 ## Use
 
 `make test` is the test command: the model's self-checks, then the bench,
-coverage and mutants under `signoff` beside the flow through global placement
+coverage and mutants under `signoff` beside the flow through placement
 with its own checks (constraints that match nothing, unconstrained endpoints,
 macros, supplies in func and in shift, and the floorplan and scan check, which
 must also fail on a database with a cell in the keep-out, side by side), and
-`signoff run --early` on the placed database. `.ci/run` installs what it
-needs and calls it. Its last measured run, of commit b983c02 on the CI
-machine with an empty HOME, took 1,478 s (24.6 minutes); in a clean clone on
-the build machine its stage times add up to about 29 minutes, of which
-timing-driven global placement is about 15 (`runs/flow-fourth-pass.rst`, CI
-time).
+`signoff run --early` on the placed database. None of these reads the
+placement's timing, so `make test` places without timing drive
+(`FLOW_GPL_TIMING_DRIVEN=0`, `flow/global_place_plain.tcl`), which took
+global placement from about 15 minutes to 2.2; the setting goes with the
+build folder, and switching it redoes placement. `.ci/run` installs what it
+needs and calls it. Its last measured run on the CI machine, with an empty
+HOME and timing-driven placement, took 1,761 s (29.4 minutes); with the
+change, the flow branch took 21.2 minutes on the build machine at four
+threads with its checks one after the other (`runs/flow-sixth-pass.rst`,
+CI time), and the CI machine's time has not been measured yet.
 
 The flow's stages build under `build/flow/`, each from the one before:
 `make synth`, `floorplan`, `place`, `cts` (tree, func repair, then shift
@@ -170,27 +181,21 @@ Flow notes:
   (`runs/flow-second-pass.rst`), so buffer ECOs need another way to route.
 - Results repeat exactly at a fixed thread count: 8 for every stage but
   detailed routing, which is pinned at 14.
+- A session with several corners reads an extraction once for each corner
+  (`read_spef -corner`): read once, the fast corner got no wire at all
+  (`runs/flow-sixth-pass.rst`).
+- Global route's repair bounds fanout at 64 loads and sizes the buffers
+  that split a net to BUFx10; its estimate sees little of the wire inside
+  a routing cell, where a packed cluster of loads hangs on a long chain.
 
 ## Open
 
-- **Slew at FF on one net** (sign-off, `signoff/pending`): 9 of the 89 load
-  pins of net3699, a select net of sync bank 7's read-data multiplexer
-  driven by one BUFx10 SLVT buffer with 90 to 109 fF of load, read
-  0.3229 ns at FF against 0.32 ns, in both modes. The same pins read
-  0.3045 ns at TT and pass at SS. The slew is made in the wire: at FF the
-  driver's output reads 34.4 ps, and the nine pins sit at the ends of the
-  net's most resistive branches, 2.29 to 2.40 kohm from the driver on
-  sign-off's extraction against a median of 1.33 kohm. Why FF reads more
-  than TT there was not traced.
-  The ECO swaps threshold-voltage flavours only, and this driver is already
-  SLVT, so the net has to be split (a fanout bound or a second driver)
-  before detailed routing; that was not tried (`runs/flow-fifth-pass.rst`).
-- CI takes 24.6 minutes on the CI machine against the 20 that it aims at;
-  timing-driven global placement is about half of it, and nothing has
-  shortened it.
+- CI took 29.4 minutes on the CI machine against the 20 that it aims at,
+  before `make test` stopped placing with timing drive; its time since has
+  not been measured there.
 - The Liberty models are fitted to the layout's port slack on the flow's
   extraction, and differ from the layout on sign-off's extraction by
-  at most 1.3 ps, at the outputs (run views-fifth-pass). Their check arcs are
+  at most 1.3 ps, at the outputs (run views-seventh-pass). Their check arcs are
   scalar and were found with an ideal edge at each input.
 - The APB read-data rule of the interface manual (apb_prdata changes only
   when apb_pready rises) was taken from the design's behaviour, not from the
@@ -199,9 +204,16 @@ Flow notes:
   them is an estimate, the macro clock pins' insertion and the power and IR
   drop among them.
 - The ECO stage swaps threshold-voltage flavours only. Its shift hold rounds
-  reached -0.4 ps on the flow's own view of shift, short of their 5 ps
+  reached 0.0 ps on the flow's own view of shift, short of their 5 ps
   margin, because the paths left start at scan_enable, which sign-off holds
-  by case analysis; sign-off read shift hold at +5.1 ps.
+  by case analysis; sign-off read shift hold at +5.0 ps at FF.
+- Setup has +16.7 ps at SS, and core_clk's skew over every sink 76.6 ps at SS
+  against 80: both margins are thin, and a later layout change may take them.
+- Global route's estimate misses the wire inside its routing cells: a
+  cluster of 64 to 89 loads read half its routed slew there
+  (`runs/flow-sixth-pass.rst`). The fanout bound and the BUFx10 size cover
+  the nets of this layout; nothing in the flow checks that estimate against
+  the extraction before detailed routing.
 - The macro clock buffers' feed search starts from an assumed buffer delay
   of 18 ps where the buffer takes 44 to 54 ps into a macro clock pin at SS;
   its measuring rounds make up for it (`runs/flow-fifth-pass.rst`).
