@@ -10,7 +10,7 @@ if kind == "rtl":
 elif kind == "bench":
     print(" ".join(design["bench"]["files"]))
 elif kind == "models":
-    config = tomllib.load(open("signoff/lammergeier_sfe.toml", "rb"))
+    config = tomllib.load(open("signoff/lammergeier_sfe.design.toml", "rb"))
     print(" ".join(file for macro in config["macro"] for file in macro["model"]))
 else:
     sys.exit(f"unknown list {kind}")
