@@ -24,11 +24,12 @@ $(ECO_BUILD)/1_delay.odb: $(FLOW_BUILD)/results/final.odb $(foreach corner,$(ECO
 	$(ECO_ENV) ECO_START=$(FLOW_BUILD)/results/final.odb ECO_SPEF=$(ECO_PARASITICS)/CORNER.spef \
 		$(FLOW_OPENROAD) -log $(ECO_BUILD)/logs/1_delay.log eco/crossing_delay.tcl
 
-$(ECO_BUILD)/results/final.odb: $(ECO_BUILD)/1_delay.odb $(FLOW_ROOT)/eco/route.tcl
-	$(ECO_ENV) $(FLOW_OPENROAD_ROUTE) -log $(ECO_BUILD)/logs/2_route.log eco/route.tcl
+$(ECO_BUILD)/results/final.odb: $(ECO_BUILD)/1_delay.odb $(FLOW_ROOT)/eco/route.tcl $(FLOW_ROOT)/eco/route.sh
+	$(ECO_ENV) sh eco/route.sh $(ECO_BUILD) $(FLOW_OPENROAD_ROUTE)
 
+# the GDS merge of the flow, which logs into ORFS's own folders
 $(ECO_BUILD)/results/final.gds: $(ECO_BUILD)/results/final.odb
-	mkdir -p $(ECO_SYNTH_DIR)
+	mkdir -p $(ECO_SYNTH_DIR) $(ECO_BUILD)/logs/asap7/lammergeier_sfe/base $(ECO_BUILD)/reports/asap7/lammergeier_sfe/base
 	cp $(ECO_BUILD)/results/final.def $(ECO_SYNTH_DIR)/6_final.def
 	$(ECO_ORFS) do-gds
 	cp $(ECO_SYNTH_DIR)/6_final.gds $@
