@@ -56,14 +56,16 @@ OWN_CHECKS ?= $(SIM_CHECKS) $(TIMING_CHECKS)
 own-checks:
 	$(MAKE) -k $(OWN_CHECKS)
 
-# ECO 1 reads the release layout and sign-off's extraction of it; make eco-signoff builds and judges it
-# after make signoff (eco/eco.mk).
+# ECO 1 reads the release layout and sign-off's extraction of it (eco/eco.mk).
 -include eco/eco.mk
 
+# Release 1.0's layout with its own checks and sign-off, then ECO 1 on it, judged the same way with its
+# own configuration (release 1.1).
 signoff: synth views
 	status=0; \
 	$(MAKE) own-checks || status=1; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 clean:

@@ -9,8 +9,8 @@ gds = "build/eco/results/final.gds"
 [frozen]
 start = "build/flow/results/final.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "outline"]
-except = ["crossing_delay*"]
-reason = "the ECO adds only the delay cells that widen the eq_clk to core_clk hold margin; every other cell keeps its place"
+# No except entry: the 48 delay cells are buffers, which logic allows, and no start cell moves, so
+# nothing that the ECO adds breaks what is kept.
 
 # hand-off views committed under views/ by make release-views VIEW_BUILD=build/eco
 [[rebuilt]]
