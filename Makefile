@@ -71,6 +71,6 @@ signoff: synth views
 clean:
 	rm -rf build/*
 
-# picture of the finished layout for the README
-picture: final
-	LAYOUT_DB=build/flow/results/final.odb LAYOUT_PNG=$(CURDIR)/doc/layout.png openroad -python -no_splash -exit scripts/layout_picture.py
+# picture of the released layout (release 1.1, the ECO layout) for the README
+picture: eco-layout
+	LAYOUT_DB=$(ECO_BUILD)/results/final.odb LAYOUT_PNG=$(CURDIR)/doc/layout.png openroad -python -no_splash -exit scripts/layout_picture.py

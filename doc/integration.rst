@@ -7,20 +7,29 @@ chip. The chip level places it, brings its clocks, resets and supplies to the
 pins, and times its ports from the Liberty models. Port functions and
 registers are in the interface manual.
 
+These notes are for release 1.1: the layout of release 1.0 with ECO 1,
+which adds 48 delay cells on the eq_clk to core_clk crossing paths and keeps
+every other cell, pin, port and the clock tree (sign-off's frozen check).
 Figures measured on a layout are followed by the run that measured them, in
-brackets: [signoff-seventh-pass] is the sign-off run on the layout of commit
-c7d25de (the flow of commit d579a79 with the released views), and
-[views-seventh-pass] the views of that layout and their comparison with it.
-They are made again on a new layout by ``make signoff`` and
-``make views-compare``.
+brackets: [signoff-release-1.1] is ``make signoff`` from a clean checkout of
+commit c006e3b, which signs off both layouts and compares release 1.1's
+views with its layout on sign-off's extraction. [signoff-seventh-pass] is
+the sign-off run on the layout of release 1.0 (commit c7d25de), and
+[views-seventh-pass] the views of that layout and their comparison with it;
+they stand for release 1.1 where the ECO cannot change them (outline, pins,
+straps, scan chains), or where run signoff-release-1.1 read the same figure
+on the ECO layout (power, IR drop, clock-pin slew). All are made again by
+``make signoff``.
 
 Views
 =====
 
-``make views`` writes the views into ``build/flow/views/`` from the finished
-database. ``make release-views`` copies the abstract and the three models to
-``views/`` in the repository, where sign-off holds them to the ones just
-built.
+``make eco-views`` writes release 1.1's views into ``build/eco/views/`` from
+the ECO layout (``make views`` writes release 1.0's into ``build/flow/views/``).
+``make release-views VIEW_BUILD=build/eco`` copies the abstract and the three
+models to ``views/`` in the repository, where sign-off holds them to the ones
+just built; release 1.0's are kept under ``views/1.0/``. The two abstracts
+are the same, and the models differ by at most 1.1 ps on an arc.
 
 .. list-table::
    :header-rows: 1
@@ -131,25 +140,33 @@ give the skew that the crossings tolerate:
      - eq_clk may lag by
      - eq_clk may lead by
    * - SS
-     - 304.6 / 101.8 ps
-     - 105.7 / 65.8 ps
-     - 101.8 ps
-     - 65.8 ps
+     - 304.7 / 101.3 ps
+     - 105.2 / 109.4 ps
+     - 101.3 ps
+     - 109.4 ps
    * - TT
-     - 330.5 / 69.5 ps
-     - 369.3 / 29.5 ps
-     - 69.5 ps
-     - 29.5 ps
+     - 330.9 / 69.0 ps
+     - 368.8 / 62.0 ps
+     - 69.0 ps
+     - 62.0 ps
    * - FF
-     - 342.8 / 50.9 ps
-     - 510.8 / 7.2 ps
-     - 50.9 ps
-     - 7.2 ps
+     - 343.3 / 50.5 ps
+     - 510.3 / 33.6 ps
+     - 50.5 ps
+     - 33.6 ps
 
-All figures are [views-seventh-pass], on sign-off's extraction.
+All figures are [signoff-release-1.1], from the views comparison under the
+chip-level constraints on sign-off's extraction of the ECO layout. Release
+1.0 took 7.2 ps of lead at FF [views-seventh-pass]; ECO 1 put delay cells
+into the 48 eq_clk to core_clk paths with the least hold at FF. The block's
+own check of the same window, under the block's constraints, which drive
+each clock pin from a BUFx4_ASAP7_75t_L, reads a little less: 32.6 ps of lead
+and 49.5 ps of lag at FF, and at least 60.6 ps either way at SS and TT
+[signoff-release-1.1].
 
 The chip level must therefore bring eq_clk's rising edge to its pin no more
-than 50.9 ps after core_clk's and no more than 7.2 ps before it, at every
+than 50.5 ps after core_clk's and no more than 33.6 ps before it, at every
+corner; with the block's own figures, 25 ps either way is met at every
 corner. Both bounds bind at FF: the lag through the hold of the core_clk to
 eq_clk paths, the lead through the hold of the eq_clk to core_clk paths.
 
@@ -167,30 +184,32 @@ their clock pins' clock-tree-path arcs.
      - TT earliest / latest / mean
      - FF earliest / latest / mean
    * - core_clk
-     - 204.7 / 293.9 / 252.4 ps
-     - 160.7 / 241.7 / 202.6 ps
-     - 137.3 / 216.2 / 177.6 ps
+     - 204.9 / 293.8 / 252.5 ps
+     - 160.9 / 241.6 / 202.6 ps
+     - 137.4 / 216.1 / 177.6 ps
    * - eq_clk
-     - 227.5 / 277.8 / 244.9 ps
-     - 177.3 / 220.3 / 191.5 ps
-     - 150.8 / 190.0 / 163.8 ps
+     - 227.8 / 278.1 / 245.2 ps
+     - 177.7 / 220.7 / 191.8 ps
+     - 151.2 / 190.4 / 164.1 ps
    * - apb_clk
-     - 117.2 / 146.3 / 131.1 ps
+     - 117.3 / 146.3 / 131.1 ps
      - 92.2 / 118.6 / 104.2 ps
      - 78.8 / 105.1 / 90.4 ps
    * - scan_clk, in shift
-     - 254.2 / 356.7 / 304.7 ps
-     - 197.3 / 279.5 / 240.8 ps
-     - 166.7 / 246.4 / 207.7 ps
+     - 254.4 / 357.0 / 304.7 ps
+     - 197.5 / 279.4 / 240.8 ps
+     - 166.8 / 246.3 / 207.7 ps
 
-All figures are [views-seventh-pass], from an ideal edge at the pin: the
+All figures are [signoff-release-1.1], from an ideal edge at the pin: the
 earliest is the early analysis at the earliest sink, the latest the late
-analysis at the latest sink. The block's own clock tree check drives each
+analysis at the latest sink. They moved by at most 0.4 ps from release 1.0's,
+since the ECO's detailed route changed the wires of ten clock nets (no
+clock cell, sink or place). The block's own clock tree check drives each
 clock pin from a BUFx4_ASAP7_75t_L, as sign-off does, and reads core_clk's
 latest arrival 21.0, 13.6 and 9.5 ps later at SS, TT and FF. In that check
 every SRAM clock pin lies within the registers' spread, and core_clk's skew
-over every sink is 76.6, 72.7 and 72.6 ps at SS, TT and FF against the
-block's 80 ps [signoff-seventh-pass].
+over every sink is 76.2, 72.4 and 72.4 ps at SS, TT and FF against the
+block's 80 ps [signoff-release-1.1].
 
 Timing models
 =============
@@ -220,7 +239,8 @@ none. VDD and VSS are supply pins, and the area is the outline's.
 Check arcs are scalar, found with an ideal edge at each input, and the output
 arcs follow the load. The block was signed off with a BUFx4_ASAP7_75t_L
 driving every input, so a chip-level driver should be no weaker. The
-comparison of the models with the layout is in run views-seventh-pass.
+comparison of release 1.1's models with its layout, on sign-off's extraction,
+is part of run signoff-release-1.1: every port within 1.3 ps of the layout.
 
 Chip-level constraints
 ======================
@@ -323,7 +343,7 @@ apb_clk domain and passes into core_clk, and chain 15 passes from core_clk
 into eq_clk, each through a lockup latch (a DLL cell, sized by repair) that
 holds the last flop of the earlier domain until the falling edge. The reset
 synchronizers are not on the chains. Shift meets hold at every corner,
-+5.0 ps at FF [signoff-seventh-pass]. Chain 0's lockup latch stays beside the
++4.8 ps at FF [signoff-release-1.1]. Chain 0's lockup latch stays beside the
 last apb_clk flop, where the stitch put it, since no apb_clk leaf lies within
 20 um of the first core_clk flop; chain 15's latch was moved beside the first
 eq_clk flop and is clocked from a core_clk leaf there. Every clock pin,

@@ -99,33 +99,172 @@ GDS.
 and ``overflow``. The least setup at SS through any of them was 159.1 ps
 (``product[16]``), and the new cells moved at most 0.8 um in legalization.
 
-Routing: stopped
-================
+Routing
+=======
 
-The stage ran as ``make -j 3 eco-signoff SIGNOFF_JOBS=9`` in the clean clone
-of run signoff-clean-checkout, with this commit's files copied in. The
-detailed router kept the other nets' wires: its first pass over the whole
-die ended with 262 markers and the next with 237, at about 30 GB, where the
-flow's own ECO of the second pass had counted 1.6 million (that session had
-extracted parasitics ahead of routing, which rewrites the wires). In its
-third pass the router stopped::
+The first detailed route, in the clean clone of run signoff-clean-checkout
+with the files of commit b0b6466 copied in, kept the other nets' wires: its
+first pass over the whole die ended with 262 markers and the next with 237,
+at about 30 GB. In its third pass the router stopped::
 
     [ERROR DRT-1231] Pin u_pipeline.u_carrier_loop.u_loop_delay.stage\[1\]\[134\]$_DFF_P_/SE does not have access point
-    Error: route.tcl, 12 DRT-1231
 
-That flop is not one that the ECO touched, nor on a net that it rerouted. The
-ECO layout therefore has no database, GDS, views or sign-off run yet, and
-none of the targets of the ECO has been measured on a routed layout. The
-next attempt destroys the wires of the nets on each pin that the router names
-and routes again.
+That flop is not one that the ECO touched, nor on a net that it rerouted.
+``eco/route.sh`` now runs ``eco/route.tcl`` again while the router stops on
+DRT-1231, and each new run first removes the wires of every net that an
+earlier run named, so that the router routes them with the new nets; it
+stops after four runs, or at once on any other error or on a pin named
+twice. In run signoff-release-1.1 the first run stopped on the same pin, and
+the second, with ``net6480`` (that pin's scan-enable net) routed again,
+ended with 276, 237, 236 and then 0 markers. The first run stopped after
+16 minutes; the second took 19 (16.8 of them in the router) at 14 threads,
+with a peak of 31 GB.
 
-Checks
-======
+The router changed the wires of 290 nets that the ECO had not named, beside
+the 48 new nets, as it cleared the markers around the new cells (a
+comparison of the two DEFs' NETS sections; sign-off's frozen check counts
+335 nets rerouted). Ten of them are clock nets: eight gated leaf nets of
+``u_phase_error``, the leaf ``clknet_leaf_428_core_root_clk_regs`` and the
+trunk net ``clknet_4_2_0_core_root_clk_regs``. No clock cell, sink or place
+changed (frozen clock_tree), but the arrivals moved by up to 0.4 ps, as the
+skew table below shows.
 
-The crossing tolerance check failed on the release layout at FF, as the
-table above shows, and on a copy of it in which the core_clk leaf buffer over
-the most crossing endpoints (``clkbuf_leaf_321_core_root_clk_regs``, 17 of
-them) is a delay cell, where the lead at FF read -102.7 ps on the flow's
-extraction through ``u_phase_error.product[6]``, one of that leaf's
-registers. ``make check-crossing-tolerance-fault`` makes that copy and
-expects the failure. Neither has been run on an ECO layout.
+Sign-off
+========
+
+Run signoff-release-1.1 is ``make -j 3 signoff SIGNOFF_JOBS=9`` from a clean
+checkout of commit c006e3b with an empty build folder: the release layout
+and its sign-off as in run signoff-clean-checkout, then the ECO, its views,
+``signoff run signoff/lammergeier_sfe_eco.toml --record``, the own checks on
+the ECO layout with the crossing tolerance check, and the views comparison
+on sign-off's extraction of the ECO layout. The ECO configuration gave::
+
+    SIGNOFF PASS lammergeier_sfe_eco: 29 passed; not applicable: lock, antenna, levels, faults, record
+
+(lock is N/A in a clone, which has no locked limits beside it; the same
+configuration in the working tree, on the same layout, passed lock too),
+with frozen passing all six kept items (ports, logic, clock_tree,
+placement, pins, outline: 0 changes; cells_added 48, cells_removed 0,
+cells_moved 0). It needs no ``except`` entry: the delay cells are buffers,
+which logic allows, and no start cell moved.
+
+.. list-table:: After the ECO: crossing tolerance on sign-off's extraction of the ECO layout
+   :header-rows: 1
+
+   * - Corner
+     - core_clk to eq_clk, setup / hold
+     - eq_clk to core_clk, setup / hold
+     - eq_clk may lead by
+     - eq_clk may lag by
+   * - SS
+     - 302.6 / 99.1 ps
+     - 103.0 / 107.3 ps
+     - 107.3 ps
+     - 99.1 ps
+   * - TT
+     - 328.5 / 67.6 ps
+     - 367.4 / 60.6 ps
+     - 60.6 ps
+     - 67.6 ps
+   * - FF
+     - 340.8 / 49.5 ps
+     - 509.3 / 32.6 ps
+     - 32.6 ps
+     - 49.5 ps
+
+``make check-crossing-tolerance`` passes at every corner, with no endpoint
+under 25 ps in either direction. The lead at FF is 32.6 ps, against 32.3 on
+the estimate before routing; the worst path now starts at
+``u_phase_error.error_slot[4]`` and ends at ``product_hit[14]`` through two
+AND3 gates and a buffer, with no delay cell on it. The lag at SS is set by
+the core_clk to eq_clk hold (99.1 ps); the eq_clk to core_clk setup at SS
+went from 103.5 to 103.0 ps. The bad-input twin, with the core_clk leaf over
+17 crossing endpoints made a delay cell on the ECO layout, read -70.8 ps of
+lead at FF and failed, as it must. On the release layout the same check fails
+at FF (6.3 ps of lead, the table before the ECO), so ``make signoff`` runs it
+on the ECO layout only.
+
+.. list-table:: Release 1.0.1 and ECO 1 against the release targets (sign-off and own checks)
+   :header-rows: 1
+
+   * - Target
+     - Release 1.0.1
+     - ECO 1
+   * - Setup, func, SS
+     - +16.7 ps
+     - +15.8 ps
+   * - Setup, shift, SS
+     - +4.499 ns
+     - +4.499 ns
+   * - Hold, func, SS / TT / FF
+     - +20.8 / +12.9 / +5.0 ps
+     - +21.2 / +12.9 / +4.8 ps
+   * - Hold, shift, SS / TT / FF
+     - +8.8 / +6.0 / +5.0 ps
+     - +8.9 / +6.1 / +4.8 ps
+   * - TT hold, own script, func / shift
+     - +12.9 / +6.0 ps
+     - +12.9 / +6.1 ps
+   * - core_clk skew, SS / TT / FF
+     - 76.6 / 72.7 / 72.6 ps
+     - 76.2 / 72.4 / 72.4 ps
+   * - eq_clk skew, SS / TT / FF
+     - 39.1 / 35.4 / 33.5 ps
+     - 39.1 / 35.4 / 33.5 ps
+   * - core_clk insertion, SS / TT / FF
+     - 314.9 / 255.3 / 225.7 ps
+     - 314.8 / 255.2 / 225.6 ps
+   * - eq_clk insertion, SS / TT / FF
+     - 298.8 / 233.9 / 199.4 ps
+     - 299.1 / 234.3 / 199.8 ps
+   * - core_clk to eq_clk mean insertion, SS / TT / FF
+     - 8.8 / 12.1 / 14.7 ps
+     - 8.4 / 11.7 / 14.4 ps
+   * - Hold and delay cells
+     - 5.01% (7,858 cells, 572.8 um2)
+     - 5.03% (7,906 cells, 576.3 um2)
+   * - SLVT share
+     - 7.72% (6,039 of 78,218)
+     - 7.72% (6,039 of 78,266)
+   * - Static IR drop, VDD / VSS
+     - 2.45% / 2.18%
+     - 2.45% / 2.18%
+   * - Power on the workload
+     - 140.6 mW
+     - 140.6 mW
+   * - DRC, LVS, routing
+     - pass
+     - pass
+
+The setup at SS lost 1.0 ps and the hold at FF 0.2 ps on paths that carry
+no delay cell: the worst setup path (``u_timing_loop.timing_error`` into the
+proportional multiplier) and the worst hold path (``u_cross_iq.partial`` to
+a scan input) are release 1.0's own, and their wires or their neighbours'
+were among those the router changed. The skew and insertion moved by at
+most 0.4 ps, since the router changed ten clock nets' wires (above); every
+figure stays within its limit.
+
+The hold-cell report on the ECO layout puts 73 cells (5.29 um2, 0.05% of
+standard-cell area) under domain crossing, eq_clk to core_clk: the 48 delay
+cells and 25 of release 1.0's 27, whose worst path now lies elsewhere for
+the other two. The 48 cells are HB1xp67 to HB3xp67 in RVT, so the SLVT
+count does not change. The abstract of the ECO layout is release 1.0's
+byte for byte. Its Liberty models differ from release 1.0's in about 1,150
+table lines each, by at most 1.1 ps at SS, 0.7 ps at TT and 0.6 ps at FF,
+and in five pin capacitances by at most 0.004 fF (a comparison of the
+files' numbers; sign-off's rebuilt check counts 1% as equal); they are committed under ``views/``,
+and release 1.0's under ``views/1.0/``. The views comparison on sign-off's
+extraction of the ECO layout passed at every corner in both modes.
+
+Not checked
+===========
+
+- The crossing figures are the block's, under its own constraints with the
+  block's 10 ps uncertainty; the integration notes' crossing table comes
+  from the views comparison under the chip-level constraints, which drive
+  the clock pins without a driving cell and read somewhat larger slacks.
+- The ECO's own checks read the release flow's logs where they need the
+  flow's settings (``TIMING_FLOW_LOGS``); the ECO changes none of them.
+- The 25 ps window was measured with one clock moved against the other as a
+  whole; a chip-level tree that moved only part of either tree was not
+  studied.

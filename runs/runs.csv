@@ -28,4 +28,5 @@ flow-seventh-pass,clean clone of d579a79: global route to GDS and views (stages 
 signoff-seventh-pass,whole signoff run --record on the layout of flow-seventh-pass at c7d25de: SIGNOFF PASS,+16.7,0,+5.0 (FF func); +5.0 (FF shift),0,0 routing markers; DRC no class beyond stock; LVS clean,11443
 views-seventh-pass,hand-off views of flow-seventh-pass compared with the layout on sign-off's extraction,not run,not run,not run,not run,not run,not measured
 signoff-clean-checkout,make signoff from a clean checkout of baffae6 (empty build; synthesis to GDS in 66 min; 91 min in all): SIGNOFF PASS,+16.7,0,+5.0 (FF func); +5.0 (FF shift),0,0 routing markers; DRC no class beyond stock; LVS clean,11443
-eco-crossing-delay,ECO 1 on the layout of signoff-clean-checkout: 48 delay cells (eq_clk lead at FF 6.3 to 32.3 ps on the release extraction); detailed route stopped with DRT-1231 in its third pass,+16.7 (estimate before routing),0,+5.0 (FF; estimate before routing),0,237 router markers when stopped,not measured
+eco-crossing-delay,ECO 1 on the layout of signoff-clean-checkout: 48 delay cells (eq_clk lead at FF 6.3 to 32.6 ps on sign-off's extraction); detailed route stopped once on DRT-1231 and routed clean in a second run,+15.8,0,+4.8 (FF func); +4.8 (FF shift),0,0 routing markers,11447
+signoff-release-1.1,make signoff from a clean checkout of c006e3b (empty build): release layout SIGNOFF PASS as signoff-clean-checkout; ECO 1 layout SIGNOFF PASS with its own configuration,+15.8,0,+4.8 (FF func); +4.8 (FF shift),0,0 routing markers; DRC no class beyond stock; LVS clean,11447

@@ -14,27 +14,35 @@ as a hard macro with the views and notes of `doc/integration.rst`.
 
 ![routed layout](doc/layout.png)
 
-Routed layout of release 1.0.1 (run signoff-clean-checkout), drawn by
-`scripts/layout_picture.py` from `build/flow/results/final.odb`: the eight
+Routed layout of release 1.1 (run signoff-release-1.1), drawn by
+`scripts/layout_picture.py` from `build/eco/results/final.odb`: the eight
 sync banks (orange) along the north edge, the six register files (green) on
 the south edge, the keep-out (red) at the north-east corner, standard cells
 shaded by density (fill, decap and taps left out), signal pins in magenta.
+At this scale it is the picture of release 1.0.1, which differs by 48 cells.
 
-**Status: Release 1.0.1, signed off at commit baffae6.** A clean checkout of
-that commit, with an empty build folder, ran `make -j 3 signoff
-SIGNOFF_JOBS=9` in 91 minutes with no step by hand: synthesis to GDS, the
-views, the project's own checks and the sign-off command's whole run with
-`--record`. Sign-off gave
+**Status: Release 1.1, signed off at commit c006e3b.** Release 1.1 is
+release 1.0.1's layout with ECO 1, which adds 48 delay cells on the eq_clk
+to core_clk crossing paths so that eq_clk may lead or lag core_clk by at
+least 25 ps at SS, TT and FF (release 1.0.1 took 6.3 ps of lead at FF). A
+clean checkout of commit c006e3b, with an empty build folder, ran `make -j 3
+signoff SIGNOFF_JOBS=9` with no step by hand: synthesis to GDS and the views
+of the release layout, its own checks and sign-off, then the ECO on that
+database, the ECO's views, its sign-off and own checks and the views
+comparison (`runs/signoff-release-1.1.rst`). Sign-off gave
 
     SIGNOFF PASS lammergeier_sfe: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+    SIGNOFF PASS lammergeier_sfe_eco: 29 passed; not applicable: lock, antenna, levels, faults, record
 
-with `signoff/pending` empty, and every own check passed and failed on its
-bad input (`runs/signoff-clean-checkout.rst`). The layout repeats release 1.0
-(commit c7d25de, run signoff-seventh-pass) exactly, and the sign-off figures
-and built views equal the committed ones byte for byte. Release 1.0.1 gives
-the own checks the database as a prerequisite, so that make orders them after
-the layout on an empty build, and carries the die-area goal of the TAPS = 6
-outline (45,480 um2).
+(lock is N/A in a clone, which has no locked limits beside it; the limits
+file in `signoff/` is the locked one), with `signoff/pending` empty, and every own check passed and failed on its
+bad input. The ECO, its path analysis and its figures before and after are
+in `runs/eco-crossing-delay.rst`.
+
+**Release 1.0.1** is commit baffae6 (run signoff-clean-checkout): the same
+release layout without the ECO. Its figures stand beside release 1.1's
+below, and `make signoff` at any later commit still builds and signs it off
+in `build/flow/`; its abstract and models are kept under `views/1.0/`.
 
 The RTL is frozen (the specification's RTL freeze section); its one RTL
 change since, TAPS from 8 to 6 after trial synthesis (`runs/synthesis-size.rst`),
@@ -42,59 +50,71 @@ shrank the die to 300.78 x 151.20 um.
 
 ## Targets
 
-All figures below come from run signoff-clean-checkout in `runs/`: `make
-signoff` from a clean checkout of commit baffae6, that is the flow from
-synthesis, the views, `make own-checks` and one whole
-`signoff run signoff/lammergeier_sfe.toml --record` (`runs/signoff.csv`).
-Slack is sign-off's, from its own extraction.
+Release 1.1's figures come from run signoff-release-1.1 in `runs/`: `make
+signoff` from a clean checkout of commit c006e3b, with the whole
+`signoff run signoff/lammergeier_sfe_eco.toml --record` (`runs/signoff.csv`,
+rows `lammergeier_sfe_eco`) and `make eco-own-checks` on the ECO layout.
+Release 1.0.1's come from run signoff-clean-checkout (commit baffae6), which
+run signoff-release-1.1 repeated byte for byte in `runs/signoff.csv` (rows
+`lammergeier_sfe`). Slack is sign-off's, from its own extraction.
 
-| Target | Limit | Measured | State |
-|---|---|---|---|
-| Setup, SS, 5% OCV, func | slack >= 0 | +16.7 ps | met |
-| Setup, shift | slack >= 0 | +4.50 ns at SS | met |
-| Hold, func, SS / TT / FF | slack >= 0 | +20.8 / +12.9 / +5.0 ps | met |
-| Hold, shift, SS / TT / FF | slack >= 0 | +8.8 / +6.0 / +5.0 ps | met |
-| Hold at TT, own script | slack >= 0 | func +12.9 ps, shift +6.0 ps | met |
-| Hold and delay cells | <= 10% of standard-cell area | 5.01% (7,858 cells, 572.8 um2): SRAM pins 2.49%, scan shift 2.21%, same-domain functional paths 0.29%, domain crossing 0.02% (`build/flow/views/lammergeier_sfe_hold_cells.rpt`) | met |
-| Skew, core_clk, SS / TT / FF | <= 80 ps, every sink | 76.6 / 72.7 / 72.6 ps | met |
-| Skew, eq_clk, SS / TT / FF | <= 80 ps | 39.1 / 35.4 / 33.5 ps | met |
-| Insertion, core_clk, SS / TT / FF | <= 350 ps | 314.9 / 255.3 / 225.7 ps | met |
-| Insertion, eq_clk, SS / TT / FF | <= 350 ps | 298.8 / 233.9 / 199.4 ps | met |
-| core_clk to eq_clk mean insertion | <= 40 ps | 8.8 / 12.1 / 14.7 ps | met |
-| SLVT share | <= 28% of cells | 7.72% (6,039 of 78,218) | met |
-| Die area | <= 45,480 um2 | 45,477.9 um2 (300.78 x 151.20 um) | met |
-| Utilization | 53% at the start | 53% at the floorplan, 55.31% routed | met |
-| Static IR drop | <= 3% per rail | 2.45% on VDD (17.2 mV), 2.18% on VSS (15.3 mV), fed at the block's M7 straps, at 140.6 mW on the workload | met (estimate) |
-| ch_* to sym_* latency | <= 20 core_clk cycles | 13 typical, 18 worst over the twelve bench runs | met |
-| Symbol rate, 48 channels | >= 995 per 1000 eq_clk cycles | 1000 | met |
-| Bench and coverage | signoff bars; 90% of lines and branches | bench 12 of 12 runs; lines 99.6%, branches 96.3% | met |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | met |
-| Gate simulation | every run from four starts, both netlists | 24 of 24 runs, both netlists, from three random starts and all ones | met |
-| Equivalence, RTL match, structure, crossings, size | signoff | all pass: 13,865 registers proved against the synthesised netlist, 14,202 against the RTL; 498 crossings; 69,086 cells at synthesis | met |
-| Placement, macros, grid, power | signoff | all pass; 78,218 standard cells; power 140.6 mW on the workload (an estimate, with the macros' stated power) | met |
-| Constraints, exceptions, SDC, parasitics, corners | signoff | all pass | met |
-| Clocks | clock-pin slew at TT <= 60 ps; port-register skew | 43.9 ps at worst; port skew within its bound in both modes | met |
-| Electrical | signoff: slew <= 0.32 ns, capacitance | no pin over in either mode at any corner: worst slew 0.3039 / 0.2832 / 0.2732 ns at SS / TT / FF; no capacitance miss | met |
-| Routing | no marker, no open or short | no marker, open or short (the router reached none after eight iterations) | met |
-| DRC | no class beyond a stock block's | no class beyond a stock block's in 100 of the die's 496 windows (39,257 markers in 16 rules that stock blocks break too) | met |
-| LVS | no open or short | every wire traced, no open or short | met |
-| Hand-off views | committed views equal the rebuilt ones | LEF and the three Liberty models equal | met |
-| Scan shift, own simulation | every chain | 16 chains, 13,851 flops, shift through all | met |
-| Four-state reset run | no unknown control output | 9,455 samples, none unknown | met |
+| Target | Limit | Release 1.1 | Release 1.0.1 | State |
+|---|---|---|---|---|
+| Crossing tolerance, eq_clk lead / lag, SS | >= 25 ps each (own script, sign-off's extraction) | 107.3 / 99.1 ps | 63.6 / 99.5 ps | met |
+| Crossing tolerance, eq_clk lead / lag, TT | >= 25 ps each | 60.6 / 67.6 ps | 28.1 / 68.1 ps | met |
+| Crossing tolerance, eq_clk lead / lag, FF | >= 25 ps each | 32.6 / 49.5 ps | 6.3 / 49.9 ps | met in 1.1 |
+| Setup, SS, 5% OCV, func | slack >= 0 | +15.8 ps | +16.7 ps | met |
+| Setup, shift | slack >= 0 | +4.50 ns at SS | +4.50 ns at SS | met |
+| Hold, func, SS / TT / FF | slack >= 0 | +21.2 / +12.9 / +4.8 ps | +20.8 / +12.9 / +5.0 ps | met |
+| Hold, shift, SS / TT / FF | slack >= 0 | +8.9 / +6.1 / +4.8 ps | +8.8 / +6.0 / +5.0 ps | met |
+| Hold at TT, own script | slack >= 0 | func +12.9 ps, shift +6.1 ps | func +12.9 ps, shift +6.0 ps | met |
+| Hold and delay cells | <= 10% of standard-cell area | 5.03% (7,906 cells, 576.3 um2): SRAM pins 2.49%, scan shift 2.21%, same-domain functional paths 0.29%, domain crossing 0.05% (73 cells, the ECO's 48 among them) | 5.01% (7,858 cells, 572.8 um2), domain crossing 0.02% | met |
+| Skew, core_clk, SS / TT / FF | <= 80 ps, every sink | 76.2 / 72.4 / 72.4 ps | 76.6 / 72.7 / 72.6 ps | met |
+| Skew, eq_clk, SS / TT / FF | <= 80 ps | 39.1 / 35.4 / 33.5 ps | 39.1 / 35.4 / 33.5 ps | met |
+| Insertion, core_clk, SS / TT / FF | <= 350 ps | 314.8 / 255.2 / 225.6 ps | 314.9 / 255.3 / 225.7 ps | met |
+| Insertion, eq_clk, SS / TT / FF | <= 350 ps | 299.1 / 234.3 / 199.8 ps | 298.8 / 233.9 / 199.4 ps | met |
+| core_clk to eq_clk mean insertion | <= 40 ps | 8.4 / 11.7 / 14.4 ps | 8.8 / 12.1 / 14.7 ps | met |
+| SLVT share | <= 28% of cells | 7.72% (6,039 of 78,266) | 7.72% (6,039 of 78,218) | met |
+| Die area | <= 45,480 um2 | 45,477.9 um2 (300.78 x 151.20 um) | the same | met |
+| Utilization | 53% at the start | 53% at the floorplan, 55.31% routed in release 1.0.1; the ECO adds 3.5 um2 of cells | | met |
+| Static IR drop | <= 3% per rail | 2.45% on VDD (17.2 mV), 2.18% on VSS (15.3 mV), fed at the block's M7 straps, at 140.6 mW on the workload | the same | met (estimate) |
+| ch_* to sym_* latency | <= 20 core_clk cycles | 13 typical, 18 worst over the twelve bench runs | the same | met |
+| Symbol rate, 48 channels | >= 995 per 1000 eq_clk cycles | 1000 | 1000 | met |
+| Bench and coverage | signoff bars; 90% of lines and branches | bench 12 of 12 runs; lines 99.6%, branches 96.3% | the same | met |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | the same | met |
+| Gate simulation | every run from four starts, both netlists | 24 of 24 runs, both netlists, from three random starts and all ones | the same | met |
+| Equivalence, RTL match, structure, crossings, size | signoff | all pass: 13,865 registers proved against the synthesised netlist, 14,202 against the RTL; 498 crossings; 69,086 cells at synthesis | the same | met |
+| Frozen (ECO) | ports, logic, clock tree, placement, pins, outline kept | 0 changes in each; 48 cells added, none removed or moved; 335 nets rerouted | not applicable | met |
+| Placement, macros, grid, power | signoff | all pass; 78,266 standard cells; power 140.6 mW on the workload (an estimate, with the macros' stated power) | all pass; 78,218 standard cells | met |
+| Constraints, exceptions, SDC, parasitics, corners | signoff | all pass | all pass | met |
+| Clocks | clock-pin slew at TT <= 60 ps; port-register skew | 43.9 ps at worst; port skew within its bound in both modes | the same | met |
+| Electrical | signoff: slew <= 0.32 ns, capacitance | no pin over in either mode at any corner: worst slew 0.3039 / 0.2832 / 0.2732 ns at SS / TT / FF; no capacitance miss | the same | met |
+| Routing | no marker, no open or short | no marker, open or short | the same | met |
+| DRC | no class beyond a stock block's | no class beyond a stock block's in 100 of the die's 496 windows (39,266 markers in 16 rules that stock blocks break too) | the same, 39,257 markers | met |
+| LVS | no open or short | every wire traced, no open or short | the same | met |
+| Hand-off views | committed views equal the rebuilt ones | `views/` equal the ECO layout's, `views/1.0/` the release layout's | | met |
+| Scan shift, own simulation | every chain | 16 chains, 13,851 flops, shift through all | the same | met |
+| Four-state reset run | no unknown control output | 9,455 samples, none unknown | the same | met |
 
 ## Hand-off
 
-`make views` builds the hand-off into `build/flow/views/` from the finished
-database: the GDS with the macros merged, the LEF abstract, Liberty timing
-models at SS, TT and FF (both modes in one cell), the netlist, the SPEF, the
-chip-level SDC of each mode and corner, and the report of hold buffers and
-delay cells by cause. The abstract and the three models are committed under
-`views/` (written by `flow/abstract.tcl`, `flow/views.tcl` and
-`flow/views_merge.tcl`; `make release-views` copies them), and sign-off holds
-them to the ones it rebuilds. The integration notes (`doc/integration.rst`)
-give the outline, pins, keep-out, clock and reset requirements, scan, power
-and what each chip-level SDC changes, each with its figure and run; run
-views-seventh-pass compares the models with the layout.
+The hand-off is release 1.1's. `make eco-views` (which `make signoff` runs)
+builds it into `build/eco/views/` from the ECO layout, and `make views` builds
+release 1.0.1's into `build/flow/views/` from the release layout: the GDS with
+the macros merged, the LEF abstract, Liberty timing models at SS, TT and FF
+(both modes in one cell), the netlist, the SPEF, the chip-level SDC of each
+mode and corner, and the report of hold buffers and delay cells by cause.
+Release 1.1's abstract and three models are committed under `views/` (`make
+release-views VIEW_BUILD=build/eco`) and release 1.0.1's under `views/1.0/`
+(`make release-views RELEASE_VIEWS_DIR=views/1.0`); each sign-off
+configuration holds its own to the ones it rebuilds. The two abstracts are
+the same; the models differ by at most 1.1 ps on an arc. They are written by
+`flow/abstract.tcl`, `flow/views.tcl` and `flow/views_merge.tcl`. The
+integration notes (`doc/integration.rst`) give the outline, pins, keep-out,
+clock and reset requirements with the crossing tolerance, scan, power and
+what each chip-level SDC changes, each with its figure and run; run
+signoff-release-1.1 compares release 1.1's models with its layout on
+sign-off's extraction.
 
 ## Tools
 
@@ -124,9 +144,9 @@ The project needs these installed tools and nothing else from outside:
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | ORFS synthesis settings and the project's own Tcl stages, synthesis to GDS and views |
 | `checks/` | the project's own checks: floorplan and scan, scan shift simulation, four-state reset run, TT hold, clock skew and insertion, hold cells by cause, SLVT share and utilization |
-| `eco/` | ECO 1 on the release layout: delay cells on the eq_clk to core_clk paths, their routing, and its make rules |
+| `eco/` | ECO 1 on the release layout (release 1.1): delay cells on the eq_clk to core_clk paths, their routing, and its make rules |
 | `signoff/` | sign-off configurations of the release and of ECO 1, the design settings that they share, the locked limits and the list of open items |
-| `views/` | the released abstract and timing models (generated, see Hand-off) |
+| `views/` | release 1.1's abstract and timing models, and release 1.0's under `views/1.0/` (generated, see Hand-off) |
 | `doc/` | specification (with floorplan and clock trees), interface manual, design review, integration notes, layout picture |
 | `runs/` | run table (`runs.csv`), sign-off figures (`signoff.csv`) and records of the deciding runs |
 
@@ -143,7 +163,7 @@ placement's timing, so `make test` places without timing drive
 global placement from about 15 minutes to 2.2; the setting goes with the
 build folder, and switching it redoes placement. `.ci/run` installs what it
 needs and calls it. Its last measured run on the CI machine, with an empty
-HOME, took 735 s (12.3 minutes).
+HOME, took 358 s (6.0 minutes), at commit b0b6466.
 
 The flow's stages build under `build/flow/`, each from the one before:
 `make synth`, `floorplan`, `place`, `cts` (tree, func repair, then shift
@@ -162,22 +182,30 @@ modes and writes the hand-off report of their area by cause
 (`build/flow/views/lammergeier_sfe_hold_cells.rpt`); `make check-hold-cells`
 judges the same run against the 10% limit.
 `make own-checks` runs the project's own checks and their bad-input twins, and
-`make signoff` rebuilds everything from a clean checkout to GDS and views, then
-runs the own checks and the whole sign-off command with `--record`. After it,
-`make eco-layout` builds ECO 1 into `build/eco/` from the release database and
-sign-off's extraction of it, and `make eco-signoff` builds its views and runs
-its sign-off, its own checks (with `make check-crossing-tolerance` on the
-crossings) and the views comparison. `make
-picture` redraws `doc/layout.png`.
+`make signoff` rebuilds everything from a clean checkout: release 1.0.1's
+layout to GDS and views, its own checks and the whole sign-off command with
+`--record` (`signoff/lammergeier_sfe.toml`), then `make eco-signoff`. That
+builds ECO 1 into `build/eco/` from the release database and sign-off's
+extraction of it (`make eco-layout`: `eco/crossing_delay.tcl` adds the delay
+cells, `eco/route.sh` and `eco/route.tcl` route, fill and extract, then the
+GDS), its views, its whole sign-off with `--record`
+(`signoff/lammergeier_sfe_eco.toml`), its own checks with the crossing
+tolerance check and its bad-input twin (`make eco-own-checks`), and the views
+comparison on sign-off's extraction. Release 1.0.1 alone is `make signoff`
+at commit baffae6. `make picture` redraws `doc/layout.png` from the ECO
+layout.
 
 Flow notes:
 
 - Extraction rewrites the router's wires in the session that runs it, so a
   database is never written after `extract_parasitics`; the ECO and finish
   stages write theirs before it or in another session.
-- The ECO stage swaps threshold-voltage flavours only. A round that inserted
-  buffers and rerouted incrementally made the router start over on every net
-  (`runs/flow-second-pass.rst`), so buffer ECOs need another way to route.
+- The flow's own ECO stage (`make eco`) swaps threshold-voltage flavours
+  only. A round there that inserted buffers and rerouted incrementally made
+  the router start over on every net (`runs/flow-second-pass.rst`), because
+  that session had extracted parasitics first, which rewrites the wires.
+  ECO 1 (`eco/`) inserts buffers in a session that never extracts before
+  writing its database, and its router keeps the other nets' wires.
 - Results repeat exactly at a fixed thread count: 8 for every stage but
   detailed routing, which is pinned at 14.
 - A session with several corners reads an extraction once for each corner
@@ -189,18 +217,21 @@ Flow notes:
 
 ## Open
 
-- ECO 1 (eq_clk may lead or lag core_clk by 25 ps at every corner, against
-  6.3 ps of lead at FF now) is scripted in `eco/` with its own configuration
-  `signoff/lammergeier_sfe_eco.toml`, and is not yet part of `make signoff`.
-  Its 48 delay cells bring the lead at FF to 32.3 ps on the release
-  extraction, but its detailed route stopped with DRT-1231 on a pin that the
-  ECO did not touch (`runs/eco-crossing-delay.rst`), so there is no ECO
-  layout, view or sign-off yet, and the integration notes still give the
-  release window.
+- ECO 1's detailed route stops once on DRT-1231, a pin without an access
+  point on a net that the ECO did not touch; `eco/route.sh` routes that net
+  again in a second run, which ends with no marker (`runs/eco-crossing-delay.rst`).
+  The router also changed the wires of 290 untouched nets, ten clock nets
+  among them, which moved skew and insertion by up to 0.4 ps, setup at SS by
+  -0.9 ps and hold at FF by -0.2 ps.
+- The crossing tolerance is the block's own figure with its 10 ps
+  uncertainty; at FF the lead has 7.6 ps over the 25 ps asked for. A
+  chip-level tree that shifts only part of either clock tree was not
+  studied.
 
 - The Liberty models are fitted to the layout's port slack on the flow's
   extraction, and differ from the layout on sign-off's extraction by
-  at most 1.3 ps, at the outputs (run views-seventh-pass, on the same views). Their check arcs are
+  at most 1.3 ps, at the outputs (run signoff-release-1.1 for release 1.1's
+  models, run views-seventh-pass for release 1.0's). Their check arcs are
   scalar and were found with an ideal edge at each input.
 - The APB read-data rule of the interface manual (apb_prdata changes only
   when apb_pready rises) was taken from the design's behaviour, not from the
@@ -208,12 +239,14 @@ Flow notes:
 - The macros have a typical timing view only, so every figure that involves
   them is an estimate, the macro clock pins' insertion and the power and IR
   drop among them.
-- The ECO stage swaps threshold-voltage flavours only. Its shift hold rounds
-  reached 0.0 ps on the flow's own view of shift, short of their 5 ps
-  margin, because the paths left start at scan_enable, which sign-off holds
-  by case analysis; sign-off read shift hold at +5.0 ps at FF.
-- Setup has +16.7 ps at SS, and core_clk's skew over every sink 76.6 ps at SS
-  against 80: both margins are thin, and a later layout change may take them.
+- The flow's ECO stage swaps threshold-voltage flavours only. Its shift
+  hold rounds reached 0.0 ps on the flow's own view of shift, short of their
+  5 ps margin, because the paths left start at scan_enable, which sign-off
+  holds by case analysis; sign-off read shift hold at +5.0 ps at FF on
+  release 1.0.1 and +4.8 ps on release 1.1.
+- Setup has +15.8 ps at SS, and core_clk's skew over every sink 76.2 ps at SS
+  against 80 (release 1.1): both margins are thin, and a later layout change
+  may take them.
 - Global route's estimate misses the wire inside its routing cells: a
   cluster of 64 to 89 loads read half its routed slew there
   (`runs/flow-sixth-pass.rst`). The fanout bound and the BUFx10 size cover
