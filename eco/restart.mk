@@ -35,7 +35,7 @@ eco2-synth: $(ECO2_SYNTH_BUILD)/results/1_synth.v
 
 # wiring of the ECO layout against release 1.1's, net by net
 ECO2_WIRING_BUILD = build/checks/eco2/wiring
-ECO2_NAMED_NETS = $(ECO2_BUILD)/reports/eco_nets.txt
+ECO2_NAMED_NETS = $(ECO2_BUILD)/reports/eco_routed_nets.txt
 ECO2_REMOVED_NETS = $(ECO2_BUILD)/reports/eco_removed_nets.txt
 
 .PHONY: check-eco2-wiring check-eco2-wiring-fault
@@ -101,26 +101,50 @@ $(ECO2_BUILD)/3_repair_shift.odb: $(ECO2_BUILD)/2_repair_func.odb eco/restart/re
 # their routes are copied back.
 # The scratch route has few nets to route and the machine's other work beside it; its thread count is
 # pinned, since the router's result follows it.
+# It runs twice from the same input: the held signal nets that the first route leaves in markers with the
+# named nets (held metal in the way of a pin) are routed again with them in the second
+# (eco/restart/route_release.py), and the merge and the wiring check take both lists. A new cell whose pin
+# the first route found under a clock wire, which must stay, moves to free sites clear of clock metal
+# for the second route, and the merge moves it too.
 ECO2_ROUTE_THREADS = 8
-ECO2_ROUTE_END_ITER ?=
+ECO2_ROUTE_END_ITER ?= 15
+ECO2_ROUTE_SECOND_END_ITER ?= 30
+ECO2_ROUTED_NETS = $(ECO2_BUILD)/reports/eco_routed_nets.txt
 ECO2_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 ECO2_LEFS = $(addprefix $(ECO2_LEF_DIR)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeregfile_64x64.lef)
+ECO2_SCRATCH = $(ECO2_ENV) ECO_ROUTE_INPUT=$(ECO2_BUILD)/4_route_input.def ECO_ROUTE_LEFS="$(ECO2_LEFS)" \
+	ECO_NAMED_NETS=$(ECO2_BUILD)/reports/eco_nets.txt ECO_BRANCH_PINS=$(ECO2_BUILD)/reports/eco_branch_pins.txt \
+	ECO_ROUTE_REPORTS=$(ECO2_BUILD)/reports ECO_ROUTE_THREADS=$(ECO2_ROUTE_THREADS)
+ECO2_SCRATCH_RUN = openroad -python -no_init -no_splash -exit -threads $(ECO2_ROUTE_THREADS)
 
 $(ECO2_BUILD)/4_routes.def: $(ECO2_BUILD)/3_repair_shift.odb eco/restart/route_nets.py eco/restart/route_scratch.py \
-		eco/restart/def_wires.py
+		eco/restart/route_release.py eco/restart/def_wires.py
 	$(ECO2_ENV) ECO_INPUT=$< ECO_ROUTE_DEF=$(ECO2_BUILD)/4_route_input.def \
 		$(ECO2_PYTHON) -log $(ECO2_BUILD)/logs/4_route_nets.log eco/restart/route_nets.py 2>&1 | tee $(ECO2_BUILD)/logs/4_route_nets.out
-	$(ECO2_ENV) ECO_ROUTE_INPUT=$(ECO2_BUILD)/4_route_input.def ECO_ROUTE_LEFS="$(ECO2_LEFS)" \
-		ECO_NAMED_NETS=$(ECO2_BUILD)/reports/eco_nets.txt ECO_BRANCH_PINS=$(ECO2_BUILD)/reports/eco_branch_pins.txt \
-		ECO_ROUTE_OUTPUT=$@ ECO_ROUTE_TAPS=$(ECO2_BUILD)/reports/eco_taps.json ECO_ROUTE_END_ITER=$(ECO2_ROUTE_END_ITER) \
-		ECO_ROUTE_REPORTS=$(ECO2_BUILD)/reports ECO_ROUTE_THREADS=$(ECO2_ROUTE_THREADS) \
-		openroad -python -no_init -no_splash -exit -threads $(ECO2_ROUTE_THREADS) -log $(ECO2_BUILD)/logs/4_route_scratch.log \
-		eco/restart/route_scratch.py 2>&1 | tee $(ECO2_BUILD)/logs/4_route_scratch.out
+	$(ECO2_SCRATCH) ECO_ROUTE_TAG=_first ECO_ROUTE_END_ITER=$(ECO2_ROUTE_END_ITER) \
+		ECO_ROUTE_OUTPUT=$(ECO2_BUILD)/4_routes_first.def ECO_ROUTE_TAPS=$(ECO2_BUILD)/reports/eco_taps_first.json \
+		$(ECO2_SCRATCH_RUN) -log $(ECO2_BUILD)/logs/4_route_first.log eco/restart/route_scratch.py 2>&1 | \
+		tee $(ECO2_BUILD)/logs/4_route_first.out
+	cd $(FLOW_ROOT) && $(PYTHON) eco/restart/route_release.py $(ECO2_BUILD)/reports/4_scratch_first_drc.rpt \
+		$(ECO2_BUILD)/reports/eco_nets.txt $(ECO2_BUILD)/reports/eco_branch_nets.txt $(ECO2_BUILD)/4_route_input.def \
+		$(ECO2_BUILD)/reports/eco_released_nets.txt $(ECO2_BUILD)/reports/eco_released_nets.rpt \
+		$(ECO2_BUILD)/reports/eco_move_requests.txt
+	sort -u $(ECO2_BUILD)/reports/eco_nets.txt $(ECO2_BUILD)/reports/eco_released_nets.txt > $(ECO2_ROUTED_NETS)
+	if [ ! -s $(ECO2_BUILD)/reports/eco_released_nets.txt ] && [ ! -s $(ECO2_BUILD)/reports/eco_move_requests.txt ]; then \
+		cp $(ECO2_BUILD)/4_routes_first.def $@ && cp $(ECO2_BUILD)/reports/eco_taps_first.json $(ECO2_BUILD)/reports/eco_taps.json && \
+		echo '[]' > $(ECO2_BUILD)/reports/eco_moves.json; \
+	else \
+		$(ECO2_SCRATCH) ECO_ROUTE_TAG=_second ECO_ROUTE_END_ITER=$(ECO2_ROUTE_SECOND_END_ITER) ECO_ROUTE_OUTPUT=$@ \
+		ECO_RELEASED_NETS=$(ECO2_BUILD)/reports/eco_released_nets.txt ECO_ROUTE_TAPS=$(ECO2_BUILD)/reports/eco_taps.json \
+		ECO_MOVE_REQUESTS=$(ECO2_BUILD)/reports/eco_move_requests.txt ECO_ROUTE_MOVES=$(ECO2_BUILD)/reports/eco_moves.json \
+		$(ECO2_SCRATCH_RUN) -log $(ECO2_BUILD)/logs/4_route_second.log eco/restart/route_scratch.py 2>&1 | \
+		tee $(ECO2_BUILD)/logs/4_route_second.out; fi
 
 $(ECO2_BUILD)/results/final.odb: $(ECO2_BUILD)/4_routes.def eco/restart/route_merge.py eco/restart/final.tcl
 	$(ECO2_ENV) ECO_ROUTE_INPUT=$(ECO2_BUILD)/3_repair_shift.odb ECO_ROUTES=$< ECO_ROUTE_RESULTS=$(ECO2_BUILD)/results \
-		ECO_NAMED_NETS=$(ECO2_BUILD)/reports/eco_nets.txt ECO_ROUTE_TAPS=$(ECO2_BUILD)/reports/eco_taps.json \
+		ECO_NAMED_NETS=$(ECO2_ROUTED_NETS) ECO_ROUTE_TAPS=$(ECO2_BUILD)/reports/eco_taps.json \
+		ECO_ROUTE_MOVES=$(ECO2_BUILD)/reports/eco_moves.json \
 		ECO_ROUTE_THREADS=$(FLOW_THREADS) $(ECO2_PYTHON) -log $(ECO2_BUILD)/logs/5_merge.log eco/restart/route_merge.py 2>&1 | \
 		tee $(ECO2_BUILD)/logs/5_merge.out
 	$(ECO2_ENV) $(FLOW_OPENROAD) -log $(ECO2_BUILD)/logs/6_final.log eco/restart/final.tcl

@@ -1,7 +1,7 @@
 """Copy the routes of the named nets from the scratch route into the ECO database, then fill it.
 
 Environment: ECO_ROUTE_INPUT (database), ECO_ROUTES (DEF from route_scratch.py), ECO_NAMED_NETS,
-ECO_ROUTE_TAPS, ECO_ROUTE_RESULTS
+ECO_ROUTE_TAPS, ECO_ROUTE_MOVES (cells that the scratch route moved), ECO_ROUTE_RESULTS
 (folder), ECO_ROUTE_THREADS.
 """
 
@@ -22,6 +22,16 @@ db_tech = design.getDb().getTech()
 results = os.environ["ECO_ROUTE_RESULTS"]
 design.evalTclString(f"set_thread_count {int(os.environ['ECO_ROUTE_THREADS'])}")
 
+
+# new cells that the second scratch route moved off clock wires move here too
+moves = json.load(open(os.environ["ECO_ROUTE_MOVES"]))
+for move in moves:
+    inst = block.findInst(move["cell"])
+    if inst is None or list(inst.getLocation()) != move["from"]:
+        sys.exit(f"eco merge: {move['cell']} is not where the scratch route found it")
+    inst.setOrient(move["orient"])
+    inst.setLocation(move["x"], move["y"])
+print(f"eco merge: {len(moves)} new cells moved off clock wires")
 
 named = [line.strip() for line in open(os.environ["ECO_NAMED_NETS"]) if line.strip()]
 taps = json.load(open(os.environ["ECO_ROUTE_TAPS"]))
