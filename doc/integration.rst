@@ -393,8 +393,11 @@ Release 1.2
 Release 1.2 adds the restart of one channel: CTRL bit 2 RESTART with the
 channel in bits [13:8], and STATUS bit 5 RESTART_BUSY (interface manual). No
 port, pin or supply changes, and the chip-level constraints stay as they
-are. Its layout is ECO 2 on release 1.1's database, which is not signed off
-yet, so release 1.1's views and every figure above remain the hand-off.
+are. Its layout is ECO 2 on release 1.1's database, which is not signed
+off: on the layout of run eco-restart-route, sign-off failed on setup, hold,
+slew, routing, DRC and LVS (``runs/eco-restart.rst``). Release 1.1's views
+and every figure above therefore remain the hand-off, and no figure of this
+section replaces one above.
 
 ECO 2 adds 142 scan flops, each stitched ahead of a flop of its own domain,
 so the chains become [eco-restart]:

@@ -213,7 +213,7 @@ ECO2_OWN_CHECKS = $(OWN_CHECKS) check-crossing-tolerance check-crossing-toleranc
 eco2-own-checks: eco2-layout eco2-source
 	$(MAKE) -k $(ECO2_OWN_CHECKS) VIEW_BUILD=$(ECO2_BUILD) CHECKS_BUILD=build/checks/eco2 \
 		SCAN_CHAINS=$(ECO2_BUILD)/reports/scan_chains.txt \
-		RESET_X_RTL="$$(jq -r '.files[]' $(ECO2_SOURCE)/design.json)" \
+		RESET_X_RTL="$$(jq -r '.files | join(" ")' $(ECO2_SOURCE)/design.json)" \
 		RESET_X_FAULT_FILE=$(ECO2_SOURCE)/rtl/sfe_symbol_buffer.sv \
 		CROSSING_SPEF=build/signoff/lammergeier_sfe_eco2/parasitics/CORNER.spef
 

@@ -158,9 +158,9 @@ and of the branches back into the ECO database, joins each branch to its
 leaf with one VIA34, and fills. On the one-flop trial the comparison passed
 on all 79,108 nets, with the leaf's old wiring inside its new wiring.
 
-On the whole ECO the scratch route's first pass ended with 5,170 markers,
-most of them shorts, spacing and end-of-line keep-outs on M2 and M3 around
-the new cells::
+The first whole scratch route (run eco-restart's first attempt) ended at
+213 markers after ten passes. Its first pass had 5,170, most of them shorts,
+spacing and end-of-line keep-outs on M2 and M3 around the new cells::
 
     Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
     CutSpcTbl            0      0      0      0     85      0     16      0     22      0      4
@@ -171,37 +171,72 @@ the new cells::
     eolKeepOut           0    972      0    451      0    191      0     18      0     84      0
 
 The later passes brought them down to 1,501, 1,233, 469, 296, 245, 236, 226,
-219 and 213 after the tenth, where the last run was ended
-(``ECO2_ROUTE_END_ITER=9``) to read its report; with no end set, the router
-went on past its ninth pass at 224. Of the 213 markers, 135 are shorts (79
-between a routed net and a held one, 56 between two routed nets, 9 between
-a branch and a held net), 35 end-of-line keep-outs, 15 spacing and 13 cut
-spacing, most of them on M6 and M2 in the block of new cells near
-(72 to 80, 88 to 93) um. 82 held nets take part, VDD and VSS among them.
-The new cells sit in what was fill, close together beside their loads, under
-wires of held nets that ran over the fill freely, so the router has little
-room and none to move the held metal.
+219 and 213 (the run was ended after the tenth with
+``ECO2_ROUTE_END_ITER=9``; with no end set, the router went on past its
+ninth pass at 224). Of the 213, 101 were on M6 and 78 on M2; the M6 markers
+sat in one place, (70 to 87, 80 to 95) um, which is above the SRAM macro
+``u_sync_ram1`` (x 70.74 to 87.46 um). There the core decode's cells on the
+macro's left (x 65 to 69 um) meet their loads on its right (x 90 to 95 um),
+so some 60 new nets cross the macro, and above a macro M6 is the only
+horizontal layer of the signal range.
 
-The merge copied the 2,233 routes and the 36 branches of that last pass,
-its 213 markers with them, into the ECO database
-(``build/eco2/results/final.def``), and the wiring comparison ran on it
-against release 1.1::
+Two causes were read from the first route, and the second attempt took both:
+
+* The global router saw none of the held metal. Its resource table in the
+  scratch database was the empty die's (M6 1,070,604, against 827,930 in
+  the release's own global route), because it takes the special wiring of
+  supply nets only as blockage, and the held nets are signal nets with
+  special wiring. Its guides then led the named nets over M6 tracks above
+  the macro that held wires already filled, while 65% of the M6 tracks
+  across the macro in that band were free (counted from the held wiring,
+  about 50 of 78 in every 5 um). The held nets now pass as ground nets while
+  the global router runs, and take their own type back before the detailed
+  route. With that the resources read M2 709,106, M3 925,781 and M6 869,554,
+  and the same route's passes went 3,070, 806, 782, 226, 145, 121, 117, 107,
+  102, 102, 101, 96, 86, 77, 77 and 75 (16 passes, ``ECO2_ROUTE_END_ITER``
+  15), with no marker left above the macro.
+* Of those 75, 55 were shorts on M2 between a named net and a held signal
+  wire beside a pin, and 9 between a branch and a held wire: held metal on
+  the only way into a pin, which the router cannot move. The held nets were
+  not allowed to move.
+
+The stage now routes twice from the same input (``eco/restart.mk``). After
+the first route, ``eco/restart/route_release.py`` lists each held signal net
+that a marker shows beside a named net (57 nets, each with its marker in
+``build/eco2/reports/eco_released_nets.rpt``), and the second route routes
+them again with the named nets. Clock nets and the supplies stay held. Two
+markers were with held clock leaves (``clknet_leaf_105_core_root_clk_regs``
+and ``clknet_leaf_23_apb_root_clk``), whose M2 wires lay across an input pin
+of a new cell placed in what was fill. Those two cells (``eco2__1024_``, an
+OA211x2, and ``eco2__1752_``, an AO21x1) move in the second route to the
+nearest free sites in their rows where no clock metal on M1 or V1 lies over
+the cell and none on M2 crosses a signal pin, 1.7 and 1.9 um away, and the
+merge moves them in the ECO database too (``eco_moves.json``). The second
+route's passes went 3,302, 826, 670, 72, 37, 27, 22, 19, 19 and 0: **the
+scratch route ends clean, with 0 markers, after its tenth pass** (about 15
+minutes at 8 threads), and the stage gave the same figures when run twice
+from ``make``.
+
+The merge copied the 2,290 routes (2,233 named and 57 released) and the 36
+branches into the ECO database (``build/eco2/results/final.def``), and the
+wiring comparison (``make check-eco2-wiring``) ran on it against release
+1.1::
 
     nets in start 79156, in ECO 80657, new 1501
-    nets named by the ECO 2233, rerouted 768, named and unchanged 0
+    nets named by the ECO 2290, rerouted 825, named and unchanged 0
     clock nets with a new branch 36
     eco wiring: 79156 passed, 0 failed
 
-No net outside the ECO's list changed its wiring, and each of the 36 clock
-leaves kept its old wiring whole and gained a branch to its new sinks only.
-Each new flop's clock net is listed, every one a register leaf driven by a
-BUFx12f clock buffer (for example ``u_config_bridge.request_restart`` on
-``clknet_leaf_24_apb_root_clk``, ``u_config_bridge.restart_busy`` on
-``clknet_leaf_469_core_root_clk_regs``). The bad-input twin moved one
-segment of ``_000000_`` and of the gated clock leaf
+No net outside the ECO's list changed its wiring; of the 2,290 named nets,
+1,501 are new and 825 existed in release 1.1 (768 that changed pins and the
+57 released), and each of the 36 clock leaves kept its old wiring whole and
+gained a branch to its new sinks only. Each new flop's clock net is listed,
+every one a register leaf driven by a BUFx12f clock buffer (for example
+``u_config_bridge.request_restart`` on ``clknet_leaf_24_apb_root_clk``,
+``u_config_bridge.restart_busy`` on ``clknet_leaf_469_core_root_clk_regs``).
+The bad-input twin (``make check-eco2-wiring-fault``) moved one segment of
+``_000000_`` and of the gated clock leaf
 ``clknet_1_0__leaf_u_phase_error.g_entry[0].entry_clk`` and failed on both.
-The comparison says nothing of the markers, which keep this layout from
-sign-off.
 
 A first scratch route ran on one thread, because the Python module's thread
 setting does not reach the router; it is now set through Tcl, and the first
@@ -214,73 +249,183 @@ escapes against database names with them; both now drop the escapes.
 Cells added
 ===========
 
-.. list-table:: Cells that ECO 2 adds, by function (``eco_cells*.txt`` in ``build/eco2/reports/``)
+.. list-table:: Cells that ECO 2 adds, by function, with their area (``build/eco2/reports/eco_cells_by_function.txt``, written by ``eco/restart/final.tcl`` on the routed layout)
    :header-rows: 1
 
    * - Function
      - Cells
+     - Area
    * - registers (48 pending, 48 FRESH, 26 mark, 8 bin select, the command, channel and busy flops)
      - 142
+     - 51.76 um2
    * - read-data gating (one AND2 or OR2 in front of each read register, and its inverter)
      - 372
+     - 32.50 um2
    * - core decode (slot decode for set, mark and clear, the 48-way lookups, FRESH clear)
      - 531
+     - 50.49 um2
    * - APB side (CTRL decode, the restart branch in front of the APB flops, the handshake)
      - 174
+     - 15.09 um2
    * - buffers keeping new loads off release nets
      - 72
+     - 5.25 um2
    * - fanout buffers of the new nets
      - 122
+     - 12.45 um2
    * - hold buffers and delay cells (func 87, shift 1)
      - 88
+     - 5.79 um2
    * - total
      - 1,501
+     - 173.33 um2
 
-The patch module's own 1,219 cells are the first four rows, 139.5 um2 in its
-synthesis; the layout's area by function is written by
-``eco/restart/final.tcl`` once the layout is routed, and was not reached.
 Every added cell is a buffer or a gate of the patch; no release cell is
-resized, moved or removed by the stages that ran.
+resized, moved or removed by the stages. Two new cells moved 1.7 and 1.9 um
+in the route stage (Routing above).
 
-Where it stands
-===============
+Sign-off of the ECO 2 layout
+============================
 
-Run eco-restart ran ``make eco2-layout`` in the working tree on the rebuilt
-release 1.1 (run signoff-new-machine) through the scratch route, which ended
-at 213 markers, and the merge, run by hand after its name matching was
-fixed, and the wiring comparison. The extraction, GDS, views, the ECO 2
-configuration's sign-off, the other own checks on its layout (TT hold, skew
-and insertion, hold cells by cause, SLVT share, scan shift, crossing
-tolerance) and ``signoff run --release`` on it were not run, since the
-layout is not clean yet. The figures of this record before routing
-are the stages' own estimates.
+Run eco-restart-route built the layout with ``make eco2-views`` at commit
+027712f on the rebuilt release 1.1 (run signoff-new-machine), and ran
+``signoff run signoff/lammergeier_sfe_eco2.toml --record`` on it (figures in
+``runs/signoff.csv``)::
 
-.. list-table:: Release 1.1 and the ECO 2 layout before routing
+    SIGNOFF FAIL lammergeier_sfe_eco2 (not signed off): 23 passed; failed: routing, drc, lvs,
+    slack, clocks, electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+Passed: lock, design, bench (18 of 18 items), coverage, mutants, gatesim (24
+of 24 on both netlists), rtl, equiv, frozen (ports, pins, outline,
+placement and clock tree kept, with the 142 new sinks excepted), goals
+(1,501 cells added against at most 1,600; 2,326 nets rerouted against at
+most 2,500), size, structure, crossings, constrained, sdc, exceptions,
+placement, grid, parasitics, corners, macros, power (141.24 mW) and IR.
+
+Failed:
+
+* routing: 695 markers of the router's own checker on the merged layout,
+  226 of them M2 shorts, 294 corner spacing (M2 to M5), 132 end-of-line
+  keep-outs (M2, M4, M5), 18 end-of-line spacing, 13 metal spacing, and 6
+  V3 cut spacing and 6 M4 minimum area, both at the taps of the clock
+  branches (the tap's M4 pad is a via's, smaller than M4's minimum area). Of
+  the shorts, 107 are between a held release wire and a new cell and 119
+  between a held wire and a named net, at its pin. The scratch route saw
+  none of them: there the held wires are fixed metal and the new cells'
+  pins and obstructions are fixed too, and the router checks no fixed shape
+  against another. The new cells sit in what was fill, under release wires
+  that ran over the fill; the scan flops (SDFHx1) have M2 in the cell, and
+  M1 pins of the other cells lie under held M1 and V1 metal. A count on
+  the ECO database gives 147 held signal nets and 10 clock nets whose M1,
+  V1 or M2 metal overlaps a new cell's own shapes, and 400 and 18 within
+  40 nm of them.
+* lvs: 99 shorts, the same overlaps seen as connections in the GDS (for
+  example ``_003967_`` to ``eco2__0195_`` to
+  ``u_pipeline.u_loop_ram2.write_data_held[40]``).
+* drc: 49 M2.S.6 and 76 M3.S.6 (corner to corner, 20 nm), 4 M4.S.2 and 2
+  M5.S.2, most of them in the new cells right of ``u_sync_ram1``
+  (90 to 95, 85 to 90 um), on the 100 windows drawn.
+* slack: setup in func at SS -87.2 ps on
+  ``u_pipeline.u_sync_detector.bin_enable[7]`` to ``bin_old[1]`` (2
+  endpoints, -155.8 ps in all); hold -5.6 ps at TT and -11.1 ps at FF in both
+  modes, on a new scan link, ``doubled_shifted[2]/QN`` to
+  ``restart_pending[34]/SI`` (7 endpoints at FF). The stage estimates had
+  +15.8 ps setup and +4.8 ps hold at FF. The bin select flops drive their
+  fanout buffers 50 to 60 um away over the routed wire (34 fF and 440 ps of
+  slew on ``bin_enable[7]/QN`` at SS), and the new flops' clock arrives 41 ps
+  after the release flop that feeds their scan input, more than the
+  estimate had.
+* electrical: 254 pins over the 320 ps slew limit at SS (69 at TT, 50 at
+  FF), the worst on new cells (``eco2__0887_/A`` 584 ps at SS); and the
+  reset ports ``rst_apb_n`` and ``rst_core_n`` now meet logic with no buffer
+  between, since the patch's port map puts new loads on the port nets
+  themselves.
+* clocks: 16 clock pins over the 60 ps slew limit at TT, the worst 76.1 ps at
+  ``restart_pending[6]/CLK``, new flops on their branches.
+
+A third attempt at the route was written and tried on the layout of this
+run: before each scratch route, held signal nets whose metal overlaps a new
+cell's own shapes are routed again with the named nets, and a new cell under
+held clock metal moves to free sites clear of it. It stopped before routing:
+``u_pipeline.fresh[28]`` found no free site within 150 sites and six rows
+whose clock M2 misses the M2 line inside the flop, which lies at the height
+where that area's clock leaves run. It is not in the repository. Routing the
+147 overlapping nets again would take the nets rerouted to about 2,473, near
+the ECO's bound of 2,500.
+
+The next attempt has to place the new cells, and above all the new flops,
+where no held metal lies on their own shapes, at the patch stage, and size
+and buffer the new cells on the routed parasitics, with the hold margin of
+the new scan links set from the routed clock arrival.
+
+.. list-table:: Release 1.1 and the ECO 2 layout (run eco-restart-route, sign-off)
    :header-rows: 1
 
    * - Figure
-     - Release 1.1 (sign-off)
-     - ECO 2 before routing (estimate)
+     - Release 1.1 (run signoff-release-1.1)
+     - ECO 2 layout (run eco-restart-route)
    * - Setup, func, SS
      - +15.8 ps
-     - +15.8 ps
-   * - Hold, func, SS / TT / FF
-     - +21.2 / +12.9 / +4.8 ps
-     - +21.2 / +12.9 / +4.8 ps
-   * - Hold, shift, SS / TT / FF
-     - +8.9 / +6.1 / +4.8 ps
-     - +8.9 / +6.1 / +2.8 ps (the flow's view of shift, scan_enable free)
+     - -87.2 ps (2 endpoints)
+   * - Hold, func and shift, SS / TT / FF
+     - func +21.2 / +12.9 / +4.8 ps, shift +8.9 / +6.1 / +4.8 ps
+     - TT -5.6 ps, FF -11.1 ps in both modes (SS passed)
+   * - Clock-pin slew, TT
+     - within 60 ps
+     - 76.1 ps on 16 new flops
+   * - Pins over the slew limit, SS
+     - none
+     - 254
+   * - Routing markers; LVS shorts
+     - 0; 0
+     - 695; 99
+   * - Power
+     - 140.62 mW
+     - 141.24 mW
+   * - Cell area (without taps, fill and macros)
+     - 11,447 um2
+     - 11,620 um2
+   * - Wire length
+     - 591,944 um
+     - 624,330 um
    * - Cells added
      - 48 (ECO 1)
-     - 1,501
+     - 1,501 (173.33 um2)
+   * - Nets rerouted (sign-off's count)
+     - 335
+     - 2,326
    * - Scan flops, longest chain
      - 13,851, 866
      - 13,993, 931
 
-The estimates read the new nets from their placement and the release nets
-from sign-off's extraction of release 1.1; the new wires and the moved pins
-of release nets are not in that extraction, so the setup and hold of the
-routed layout may differ.
+The project's own checks ran on the same layout (``make eco2-own-checks``,
+each with its bad-input twin; ``make check-reset-x`` and its twin were run
+by hand with the copy's file list, since the target passed that list with
+line breaks in it, which broke the recipe's shell; the target now joins the
+list with spaces):
+
+* scan shift simulation: passed on all 16 chains (875 to 931 flops); its
+  twin failed on chain 5.
+* four-state reset run on the patched copy: passed, every control output
+  known at all 9,455 samples; its twin failed.
+* TT hold: failed, -5.6 ps in func and in shift, one endpoint each (the new
+  scan link above).
+* skew and insertion: failed on core_clk skew at SS, 84.8 ps against 80
+  (release 1.1: 76.2 ps); at TT 79.5 ps and at FF 78.7 ps passed; insertion
+  323.9 / 262.8 / 232.3 ps at SS / TT / FF, under 350. The new flops'
+  branches add to the latest sinks.
+* hold cells by cause: passed, 7,994 cells, 582.1 um2, 5.01% of the
+  standard-cell area against 10%.
+* SLVT share and utilization: SLVT 7.57% of 79,767 cells (limit 28%);
+  utilization 55.71%.
+* crossing tolerance: passed, eq_clk may lead by 29.7 ps and lag by 52.2 ps
+  at FF (release 1.1: 32.6 and 49.5), 57.4 / 70.7 ps at TT and 103.4 /
+  102.7 ps at SS, against 25.
+* wiring comparison and its twin: as above.
+* patch proof and its twin: as in The patch. ``signoff run
+--release`` on the ECO 2 configuration was not run, since the layout fails
+sign-off; the views of this layout were written (``build/eco2/views``) but
+not committed, and release 1.1's stay under ``views/``.
 
 The patched copy's function is checked without a layout: the twelve bench
 runs pass on it and the mutants of its RTL caught 30 of 30 (20 of 20 in

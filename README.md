@@ -47,8 +47,10 @@ restart logic goes into the layout gate by gate on existing nets, and only
 the changed nets are routed, with every other wire held
 (`runs/eco-restart.rst`). The patched copy passes the bench, coverage and
 mutants (30 of 30), and the inserted logic is proved equivalent to the
-synthesis of the patched copy; the ECO layout's sign-off is open, as
-listed under Open.
+synthesis of the patched copy. The ECO layout (run eco-restart-route,
+commit 027712f) passes equivalence, gate simulation, the frozen check and
+its goals, but fails sign-off on setup, hold, slew, routing, DRC and LVS,
+as listed under Open; release 1.1 stays the hand-off.
 
 **Release 1.0.1** is commit baffae6 (run signoff-clean-checkout): the same
 release layout without the ECO. Its figures stand beside release 1.1's
@@ -228,17 +230,20 @@ Flow notes:
 
 ## Open
 
-- Release 1.2 (ECO 2) is not signed off. Its layout stages run to the
-  detailed route of the changed nets, which holds every other net's wiring
-  as fixed metal; that route fell from 5,170 markers after its first pass to
-  213 after its tenth, where it was ended, with shorts and end-of-line
-  markers on M6 and M2 in the crowded block of new cells
-  (`runs/eco-restart.rst`). On that layout the wiring comparison passed: no
-  net outside the ECO's list changed, and the 36 clock leaves with new sinks
-  kept their old wiring and gained a branch. The layout's views, sign-off, own checks and
-  `signoff run --release` on its configuration are not run.
-  `signoff run --release` on release 1.1's configuration passed
-  (run release-1.1-check).
+- Release 1.2 (ECO 2) is not signed off. Its scratch route of the changed
+  nets now ends with 0 markers (the global router sees the held wiring, and
+  a second route takes the held nets left in markers of the first), and the
+  wiring comparison passed on 79,156 nets with 36 clock branches. Sign-off
+  of that layout (run eco-restart-route) fails: setup -87.2 ps at SS on the
+  new bin select flops' long nets, hold -5.6 / -11.1 ps at TT / FF on a new
+  scan link, 254 pins over the slew limit at SS and 16 clock pins over 60 ps
+  at TT, the reset ports meeting logic without a buffer, and 695 routing
+  markers, 99 LVS shorts and new DRC classes where release wires that the
+  route held lie on the new cells (their pins, and the scan flops' M2),
+  which the router does not check against each other
+  (`runs/eco-restart.rst`). `signoff run --release` on its configuration
+  was not run. `signoff run --release` on release 1.1's configuration
+  passed (run release-1.1-check).
 - ECO 2's new flops lengthen the longest scan chain from 866 to 931 flops.
 - ECO 1's detailed route stops once on DRT-1231, a pin without an access
   point on a net that the ECO did not touch; `eco/route.sh` routes that net
