@@ -425,7 +425,11 @@ list with spaces):
 * patch proof and its twin: as in The patch. ``signoff run
 --release`` on the ECO 2 configuration was not run, since the layout fails
 sign-off; the views of this layout were written (``build/eco2/views``) but
-not committed, and release 1.1's stay under ``views/``.
+not committed, and release 1.1's stay under ``views/``. Those views were
+compared with the layout on sign-off's extraction (``make views-compare``
+with ``VIEW_BUILD=build/eco2``): PASS, every port group within 5 ps of the
+layout at SS, TT and FF in both modes; the unfitted twin failed with 3,270
+differences, as it must.
 
 The patched copy's function is checked without a layout: the twelve bench
 runs pass on it and the mutants of its RTL caught 30 of 30 (20 of 20 in
