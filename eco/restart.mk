@@ -89,16 +89,18 @@ $(ECO2_BUILD)/1_patch.odb: $(ECO2_START) $(ECO2_PATCH)/patch.json eco/restart/pa
 		$(ECO2_PYTHON) -log $(ECO2_BUILD)/logs/1_patch.log eco/restart/patch.py 2>&1 | tee $(ECO2_BUILD)/logs/1_patch.out
 
 $(ECO2_BUILD)/2_repair_func.odb: $(ECO2_BUILD)/1_patch.odb $(foreach corner,SS TT FF,$(ECO2_PARASITICS)/$(corner).spef) \
-		eco/restart/repair.tcl
+		eco/restart/repair.tcl eco/restart/spef_merge.py
 	$(ECO2_ENV) ECO_MODE=func ECO_INPUT=$< ECO_OUTPUT=$@ ECO_SPEF=$(ECO2_PARASITICS)/CORNER.spef \
 		$(FLOW_OPENROAD) -log $(ECO2_BUILD)/logs/2_repair_func.log eco/restart/repair.tcl
 
-$(ECO2_BUILD)/3_repair_shift.odb: $(ECO2_BUILD)/2_repair_func.odb eco/restart/repair.tcl
+$(ECO2_BUILD)/3_repair_shift.odb: $(ECO2_BUILD)/2_repair_func.odb eco/restart/repair.tcl eco/restart/spef_merge.py
 	$(ECO2_ENV) ECO_MODE=shift ECO_INPUT=$< ECO_OUTPUT=$@ ECO_SPEF=$(ECO2_PARASITICS)/CORNER.spef \
 		$(FLOW_OPENROAD) -log $(ECO2_BUILD)/logs/3_repair_shift.log eco/restart/repair.tcl
 
 # The changed nets are routed in a scratch database where every other wire is fixed metal, and only
-# their routes are copied back.
+# their routes are copied back. First, new cells whose own M1 or M2 shapes lie under held wiring move
+# to the nearest free sites clear of it (eco/restart/route_nets.py), since the router checks no fixed
+# shape against another.
 # The scratch route has few nets to route and the machine's other work beside it; its thread count is
 # pinned, since the router's result follows it.
 # It runs twice from the same input: the held signal nets that the first route leaves in markers with the
@@ -120,7 +122,7 @@ ECO2_SCRATCH_RUN = openroad -python -no_init -no_splash -exit -threads $(ECO2_RO
 
 $(ECO2_BUILD)/4_routes.def: $(ECO2_BUILD)/3_repair_shift.odb eco/restart/route_nets.py eco/restart/route_scratch.py \
 		eco/restart/route_release.py eco/restart/def_wires.py
-	$(ECO2_ENV) ECO_INPUT=$< ECO_ROUTE_DEF=$(ECO2_BUILD)/4_route_input.def \
+	$(ECO2_ENV) ECO_INPUT=$< ECO_ROUTE_DEF=$(ECO2_BUILD)/4_route_input.def ECO_ROUTE_ODB=$(ECO2_BUILD)/4_route_input.odb \
 		$(ECO2_PYTHON) -log $(ECO2_BUILD)/logs/4_route_nets.log eco/restart/route_nets.py 2>&1 | tee $(ECO2_BUILD)/logs/4_route_nets.out
 	$(ECO2_SCRATCH) ECO_ROUTE_TAG=_first ECO_ROUTE_END_ITER=$(ECO2_ROUTE_END_ITER) \
 		ECO_ROUTE_OUTPUT=$(ECO2_BUILD)/4_routes_first.def ECO_ROUTE_TAPS=$(ECO2_BUILD)/reports/eco_taps_first.json \
@@ -142,7 +144,7 @@ $(ECO2_BUILD)/4_routes.def: $(ECO2_BUILD)/3_repair_shift.odb eco/restart/route_n
 		tee $(ECO2_BUILD)/logs/4_route_second.out; fi
 
 $(ECO2_BUILD)/results/final.odb: $(ECO2_BUILD)/4_routes.def eco/restart/route_merge.py eco/restart/final.tcl
-	$(ECO2_ENV) ECO_ROUTE_INPUT=$(ECO2_BUILD)/3_repair_shift.odb ECO_ROUTES=$< ECO_ROUTE_RESULTS=$(ECO2_BUILD)/results \
+	$(ECO2_ENV) ECO_ROUTE_INPUT=$(ECO2_BUILD)/4_route_input.odb ECO_ROUTES=$< ECO_ROUTE_RESULTS=$(ECO2_BUILD)/results \
 		ECO_NAMED_NETS=$(ECO2_ROUTED_NETS) ECO_ROUTE_TAPS=$(ECO2_BUILD)/reports/eco_taps.json \
 		ECO_ROUTE_MOVES=$(ECO2_BUILD)/reports/eco_moves.json \
 		ECO_ROUTE_THREADS=$(FLOW_THREADS) $(ECO2_PYTHON) -log $(ECO2_BUILD)/logs/5_merge.log eco/restart/route_merge.py 2>&1 | \

@@ -108,6 +108,14 @@ for port, kind, inst_name, pin in rows:
         if inst_name == "PORT":
             bterm = block.findBTerm(pin)
             net = bterm.getNet() if bterm is not None else None
+            # New loads of an input port go behind the port's own input buffer, so that no port meets
+            # logic unbuffered; the buffer passes the port's value.
+            loads = [item for item in net.getITerms()] if net is not None else []
+            if len(loads) == 1 and loads[0].getInst().getMaster().getName().startswith("BUF") \
+                    and loads[0].getMTerm().getName() == "A":
+                buffered = loads[0].getInst().findITerm("Y").getNet()
+                print(f"eco patch: {port} loads go behind {loads[0].getInst().getName()} on {buffered.getName()}")
+                net = buffered
         else:
             net = iterm(inst_name, pin).getNet()
         if net is None:
@@ -366,9 +374,6 @@ def legalize(new_cells):
         inst.setPlacementStatus("PLACED")
 
 
-legalize(added)
-
-
 # clock domains of the register leaves
 def driver(net):
     for item in net.getITerms():
@@ -425,28 +430,58 @@ for net in block.getNets():
     if not loads or any(not item.getInst().getMaster().getName().startswith("SDFH") or item.getMTerm().getName() != "CLK"
                         for item in loads):
         continue
-    xs = [pin_xy(item)[0] for item in loads]
-    ys = [pin_xy(item)[1] for item in loads]
-    leaves[clock_domain(net)].append((net, sum(xs) / len(xs), sum(ys) / len(ys), len(loads)))
+    leaves[clock_domain(net)].append((net, [pin_xy(item) for item in loads], len(loads)))
 
-# Each leaf takes new sinks up to a fifth of its own, so that its delay, and the skew of its old
-# sinks, barely moves.
+# New flops and leaves are paired nearest first, by the distance from the flop to the leaf's nearest old
+# sink, since the branch to a new flop is tapped from the leaf's wiring near its pins. Each leaf takes
+# new sinks up to a third of its own, so that its delay, and the skew of its old sinks, barely moves.
+# The first ECO 2 layout took the leaf nearest to each flop in turn by the centre of its sinks, with a
+# fifth each: the 48 restart_pending flops, placed together where few ungated leaves run, then hung at
+# the end of branches up to 80 um long and broke the clock slew limit at TT (76 ps). A flop still further
+# than FAR_SINK from its leaf's nearest old sink moves towards that sink until it is FAR_SINK away.
+FAR_SINK = 15.0 * block.getDbUnitsPerMicron()
 branches = set()
 clock_rows = []
 capacity = {}
 for domain, entries in leaves.items():
-    for net, _, _, count in entries:
-        capacity[net.getName()] = max(2, count // 5)
+    for net, _, count in entries:
+        capacity[net.getName()] = max(2, count // 3)
+pairs = []
 for inst, domain in flops:
-    candidates = [entry for entry in leaves.get(domain, []) if capacity[entry[0].getName()] > 0]
-    if not candidates:
-        fail(f"no register leaf of the {domain} domain left for {inst.getName()}")
     x, y = inst.getLocation()
-    net, _, _, count = min(candidates, key=lambda entry: math.hypot(entry[1] - x, entry[2] - y))
-    capacity[net.getName()] -= 1
+    for net, points, count in leaves.get(domain, []):
+        sink = min(points, key=lambda point: abs(point[0] - x) + abs(point[1] - y))
+        pairs.append((abs(sink[0] - x) + abs(sink[1] - y), inst.getName(), net.getName(), sink))
+pairs.sort()
+leaf_of = {}
+for distance, inst_name, net_name, sink in pairs:
+    if inst_name in leaf_of or capacity[net_name] <= 0:
+        continue
+    leaf_of[inst_name] = (net_name, sink, distance)
+    capacity[net_name] -= 1
+moved_to_sink = []
+for inst, domain in flops:
+    if inst.getName() not in leaf_of:
+        fail(f"no register leaf of the {domain} domain left for {inst.getName()}")
+    net_name, sink, distance = leaf_of[inst.getName()]
+    net = block.findNet(net_name)
+    if distance > FAR_SINK:
+        x, y = inst.getLocation()
+        share = (distance - FAR_SINK) / distance
+        inst.setLocation(int(x + (sink[0] - x) * share), int(y + (sink[1] - y) * share))
+        moved_to_sink.append((distance - FAR_SINK) / block.getDbUnitsPerMicron())
     inst.findITerm("CLK").connect(net)
     branches.add(net.getName())
+    count = sum(1 for item in net.getITerms() if not item.isOutputSignal()) - 1
     clock_rows.append((inst.getName(), domain, net.getName(), driver(net).getInst().getName(), count))
+distances = sorted(entry[2] / block.getDbUnitsPerMicron() for entry in leaf_of.values())
+print(f"eco patch: new flops {distances[len(distances) // 2]:.1f} um from their leaf's nearest old sink at the "
+      f"median, {distances[-1]:.1f} um at most; {len(moved_to_sink)} moved towards it"
+      + (f", by {max(moved_to_sink):.1f} um at most" if moved_to_sink else ""))
+
+
+
+legalize(added)
 
 
 # scan: each new flop inserted ahead of the nearest flop of its domain in the chains
