@@ -394,13 +394,13 @@ Release 1.2 adds the restart of one channel: CTRL bit 2 RESTART with the
 channel in bits [13:8], and STATUS bit 5 RESTART_BUSY (interface manual). No
 port, pin or supply changes, and the chip-level constraints stay as they
 are. Its layout is ECO 2 on release 1.1's database, which is not signed
-off: on the layout of run eco-restart-route, sign-off failed on setup, hold,
-slew, routing, DRC and LVS (``runs/eco-restart.rst``). Release 1.1's views
+off: on the layout of run eco-restart-third, its third attempt, sign-off
+is open on hold at TT in shift, slew, routing and DRC (``runs/eco-restart.rst``). Release 1.1's views
 and every figure above therefore remain the hand-off, and no figure of this
 section replaces one above.
 
 ECO 2 adds 142 scan flops, each stitched ahead of a flop of its own domain,
-so the chains become [eco-restart]:
+so the chains become [eco-restart-third]:
 
 .. list-table::
    :header-rows: 1
@@ -412,16 +412,16 @@ so the chains become [eco-restart]:
      - 875
      - apb_clk (572), lockup latch, core_clk (303)
    * - 1 to 10
-     - 866, 871, 867, 882, 866, 867, 866, 868, 866, 869
+     - 866, 870, 867, 883, 866, 867, 866, 868, 866, 878
      - core_clk
    * - 11 to 14
-     - 931, 894, 867, 870
+     - 902, 904, 877, 870
      - core_clk
    * - 15
      - 868
      - core_clk (299), lockup latch, eq_clk (569)
 
-The 16 chains then hold 13,993 flops, and a scan load takes 931 scan_clk
-cycles instead of 866. [eco-restart] is the ECO 2 layout run of
+The 16 chains then hold 13,993 flops, and a scan load takes 904 scan_clk
+cycles instead of 866. [eco-restart-third] is the third ECO 2 layout run of
 ``runs/eco-restart.rst``, whose chain list is written by the ECO's patch
 stage.

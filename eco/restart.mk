@@ -103,11 +103,11 @@ $(ECO2_BUILD)/3_repair_shift.odb: $(ECO2_BUILD)/2_repair_func.odb eco/restart/re
 # shape against another.
 # The scratch route has few nets to route and the machine's other work beside it; its thread count is
 # pinned, since the router's result follows it.
-# It runs twice from the same input: the held signal nets that the first route leaves in markers with the
-# named nets (held metal in the way of a pin) are routed again with them in the second
-# (eco/restart/route_release.py), and the merge and the wiring check take both lists. A new cell whose pin
-# the first route found under a clock wire, which must stay, moves to free sites clear of clock metal
-# for the second route, and the merge moves it too.
+# It runs in up to three rounds from the same input: the held signal nets that a round leaves in markers
+# with the named nets (held metal in the way of a pin) are routed again with them in the next
+# (eco/restart/route_release.py), and the merge and the wiring check take the lists. A new cell whose pin
+# a round found under a clock wire, which must stay, moves to free sites clear of clock metal for the
+# next round, and the merge moves it too. ECO2_ROUTE_SECOND_END_ITER ends the later rounds.
 ECO2_ROUTE_THREADS = 8
 ECO2_ROUTE_END_ITER ?= 15
 ECO2_ROUTE_SECOND_END_ITER ?= 30
@@ -120,28 +120,56 @@ ECO2_SCRATCH = $(ECO2_ENV) ECO_ROUTE_INPUT=$(ECO2_BUILD)/4_route_input.def ECO_R
 	ECO_ROUTE_REPORTS=$(ECO2_BUILD)/reports ECO_ROUTE_THREADS=$(ECO2_ROUTE_THREADS)
 ECO2_SCRATCH_RUN = openroad -python -no_init -no_splash -exit -threads $(ECO2_ROUTE_THREADS)
 
-$(ECO2_BUILD)/4_routes.def: $(ECO2_BUILD)/3_repair_shift.odb eco/restart/route_nets.py eco/restart/route_scratch.py \
-		eco/restart/route_release.py eco/restart/def_wires.py
+ECO2_REPORTS = $(ECO2_BUILD)/reports
+
+$(ECO2_BUILD)/4_routes_first.def: $(ECO2_BUILD)/3_repair_shift.odb eco/restart/route_nets.py eco/restart/route_scratch.py \
+		eco/restart/def_wires.py
 	$(ECO2_ENV) ECO_INPUT=$< ECO_ROUTE_DEF=$(ECO2_BUILD)/4_route_input.def ECO_ROUTE_ODB=$(ECO2_BUILD)/4_route_input.odb \
 		$(ECO2_PYTHON) -log $(ECO2_BUILD)/logs/4_route_nets.log eco/restart/route_nets.py 2>&1 | tee $(ECO2_BUILD)/logs/4_route_nets.out
+	: > $(ECO2_REPORTS)/eco_released_first.txt
+	: > $(ECO2_REPORTS)/eco_move_requests_first.txt
+	cp $(ECO2_REPORTS)/eco_nets.txt $(ECO2_REPORTS)/eco_routed_first.txt
 	$(ECO2_SCRATCH) ECO_ROUTE_TAG=_first ECO_ROUTE_END_ITER=$(ECO2_ROUTE_END_ITER) \
-		ECO_ROUTE_OUTPUT=$(ECO2_BUILD)/4_routes_first.def ECO_ROUTE_TAPS=$(ECO2_BUILD)/reports/eco_taps_first.json \
+		ECO_ROUTE_OUTPUT=$@ ECO_ROUTE_TAPS=$(ECO2_REPORTS)/eco_taps_first.json ECO_ROUTE_MOVES=$(ECO2_REPORTS)/eco_moves_first.json \
 		$(ECO2_SCRATCH_RUN) -log $(ECO2_BUILD)/logs/4_route_first.log eco/restart/route_scratch.py 2>&1 | \
 		tee $(ECO2_BUILD)/logs/4_route_first.out
-	cd $(FLOW_ROOT) && $(PYTHON) eco/restart/route_release.py $(ECO2_BUILD)/reports/4_scratch_first_drc.rpt \
-		$(ECO2_BUILD)/reports/eco_nets.txt $(ECO2_BUILD)/reports/eco_branch_nets.txt $(ECO2_BUILD)/4_route_input.def \
-		$(ECO2_BUILD)/reports/eco_released_nets.txt $(ECO2_BUILD)/reports/eco_released_nets.rpt \
-		$(ECO2_BUILD)/reports/eco_move_requests.txt
-	sort -u $(ECO2_BUILD)/reports/eco_nets.txt $(ECO2_BUILD)/reports/eco_released_nets.txt > $(ECO2_ROUTED_NETS)
-	if [ ! -s $(ECO2_BUILD)/reports/eco_released_nets.txt ] && [ ! -s $(ECO2_BUILD)/reports/eco_move_requests.txt ]; then \
-		cp $(ECO2_BUILD)/4_routes_first.def $@ && cp $(ECO2_BUILD)/reports/eco_taps_first.json $(ECO2_BUILD)/reports/eco_taps.json && \
-		echo '[]' > $(ECO2_BUILD)/reports/eco_moves.json; \
+
+# A later route starts from the same input, with the held signal nets that the route before it left in
+# markers released and the new cells that it found under clock wires moved, on top of those of the
+# rounds before (eco/restart/route_release.py). A round with nothing to release or move keeps the route
+# before it. The third round came in when the second route of the third attempt ended with two shorts
+# between a routed net and a held one that the first route had not shown.
+# this round, the round before, its last pass
+define eco2_route_round
+$(ECO2_BUILD)/4_routes_$(1).def: $(ECO2_BUILD)/4_routes_$(2).def eco/restart/route_release.py
+	cd $(FLOW_ROOT) && $(PYTHON) eco/restart/route_release.py $(ECO2_REPORTS)/4_scratch_$(2)_drc.rpt \
+		$(ECO2_REPORTS)/eco_routed_$(2).txt $(ECO2_REPORTS)/eco_branch_nets.txt $(ECO2_BUILD)/4_route_input.def \
+		$(ECO2_REPORTS)/eco_released_$(1)_new.txt $(ECO2_REPORTS)/eco_released_$(1).rpt \
+		$(ECO2_REPORTS)/eco_move_requests_$(1)_new.txt
+	sort -u $(ECO2_REPORTS)/eco_released_$(2).txt $(ECO2_REPORTS)/eco_released_$(1)_new.txt > $(ECO2_REPORTS)/eco_released_$(1).txt
+	cat $(ECO2_REPORTS)/eco_move_requests_$(2).txt $(ECO2_REPORTS)/eco_move_requests_$(1)_new.txt \
+		> $(ECO2_REPORTS)/eco_move_requests_$(1).txt
+	sort -u $(ECO2_REPORTS)/eco_nets.txt $(ECO2_REPORTS)/eco_released_$(1).txt > $(ECO2_REPORTS)/eco_routed_$(1).txt
+	if [ ! -s $(ECO2_REPORTS)/eco_released_$(1)_new.txt ] && [ ! -s $(ECO2_REPORTS)/eco_move_requests_$(1)_new.txt ]; then \
+		cp $(ECO2_BUILD)/4_routes_$(2).def $$@ && cp $(ECO2_REPORTS)/eco_taps_$(2).json $(ECO2_REPORTS)/eco_taps_$(1).json && \
+		cp $(ECO2_REPORTS)/eco_moves_$(2).json $(ECO2_REPORTS)/eco_moves_$(1).json && \
+		cp $(ECO2_REPORTS)/4_scratch_$(2)_drc.rpt $(ECO2_REPORTS)/4_scratch_$(1)_drc.rpt; \
 	else \
-		$(ECO2_SCRATCH) ECO_ROUTE_TAG=_second ECO_ROUTE_END_ITER=$(ECO2_ROUTE_SECOND_END_ITER) ECO_ROUTE_OUTPUT=$@ \
-		ECO_RELEASED_NETS=$(ECO2_BUILD)/reports/eco_released_nets.txt ECO_ROUTE_TAPS=$(ECO2_BUILD)/reports/eco_taps.json \
-		ECO_MOVE_REQUESTS=$(ECO2_BUILD)/reports/eco_move_requests.txt ECO_ROUTE_MOVES=$(ECO2_BUILD)/reports/eco_moves.json \
-		$(ECO2_SCRATCH_RUN) -log $(ECO2_BUILD)/logs/4_route_second.log eco/restart/route_scratch.py 2>&1 | \
-		tee $(ECO2_BUILD)/logs/4_route_second.out; fi
+		$(ECO2_SCRATCH) ECO_ROUTE_TAG=_$(1) ECO_ROUTE_END_ITER=$(3) ECO_ROUTE_OUTPUT=$$@ \
+		ECO_RELEASED_NETS=$(ECO2_REPORTS)/eco_released_$(1).txt ECO_ROUTE_TAPS=$(ECO2_REPORTS)/eco_taps_$(1).json \
+		ECO_MOVE_REQUESTS=$(ECO2_REPORTS)/eco_move_requests_$(1).txt ECO_ROUTE_MOVES=$(ECO2_REPORTS)/eco_moves_$(1).json \
+		$(ECO2_SCRATCH_RUN) -log $(ECO2_BUILD)/logs/4_route_$(1).log eco/restart/route_scratch.py 2>&1 | \
+		tee $(ECO2_BUILD)/logs/4_route_$(1).out; fi
+endef
+$(eval $(call eco2_route_round,second,first,$(ECO2_ROUTE_SECOND_END_ITER)))
+$(eval $(call eco2_route_round,third,second,$(ECO2_ROUTE_SECOND_END_ITER)))
+
+$(ECO2_BUILD)/4_routes.def: $(ECO2_BUILD)/4_routes_third.def
+	cp $(ECO2_REPORTS)/eco_routed_third.txt $(ECO2_ROUTED_NETS)
+	cp $(ECO2_REPORTS)/eco_taps_third.json $(ECO2_REPORTS)/eco_taps.json
+	cp $(ECO2_REPORTS)/eco_moves_third.json $(ECO2_REPORTS)/eco_moves.json
+	cp $(ECO2_REPORTS)/eco_released_third.txt $(ECO2_REPORTS)/eco_released_nets.txt
+	cp $< $@
 
 $(ECO2_BUILD)/results/final.odb: $(ECO2_BUILD)/4_routes.def eco/restart/route_merge.py eco/restart/final.tcl
 	$(ECO2_ENV) ECO_ROUTE_INPUT=$(ECO2_BUILD)/4_route_input.odb ECO_ROUTES=$< ECO_ROUTE_RESULTS=$(ECO2_BUILD)/results \

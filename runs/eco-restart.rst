@@ -55,20 +55,33 @@ Placement, clocks and scan
 (``build/eco/results/final.odb``), removes the fill and creates the patch's
 cells and nets on the release nets by the map. Where a release net gains
 more than one new load, the new loads hang behind one BUFx2 beside its
-driver (72 nets), so a release path sees one extra pin at most. New nets
+driver (72 nets), so a release path sees one extra pin at most; the new
+loads of the input ports ``scan_mode``, ``rst_core_n`` and ``rst_apb_n``
+go behind the port's own input buffer, so that no port meets logic
+unbuffered (the second attempt put them on the port nets). New nets
 with more than 16 loads are split into clusters of up to 16 behind a BUFx4
 each (122 buffers, most of them on the mark into the read registers). Each
 new cell is placed at the mean of the release pins it connects to, cells
 with new neighbours only at the mean of those, and all are legalized with
 every other cell locked.
 
-The 142 flops become SDFH scan flops. Each goes on the nearest register leaf
-of its own domain, a clock net driven by a clock buffer whose every load is
-a scan flop's clock pin, so never a clock-gate output or a macro feed (E3),
-and each leaf takes new sinks up to a fifth of its own. A first version
-hung every flop on its nearest leaf, and three core_clk leaves took 28 to 34
-new sinks each on top of their 25; with the cap the 133 core_clk flops and
-9 apb_clk flops spread over 36 leaves, at most 5 on one. The scan enable
+The 142 flops become SDFH scan flops. Each goes on a register leaf of its
+own domain, a clock net driven by a clock buffer whose every load is a scan
+flop's clock pin, so never a clock-gate output or a macro feed (E3). The
+block has 156 such leaves, sparse where most registers sit behind clock
+gates. A first version hung every flop on its nearest leaf, and three
+core_clk leaves took 28 to 34 new sinks each on top of their 25. The second
+attempt took, flop by flop, the leaf whose sinks' centre was nearest, each
+leaf taking new sinks up to a fifth of its own; the 48 ``restart_pending``
+flops, placed together, then hung on leaves whose sinks stood up to 80 um
+away and broke the clock slew limit (Sign-off below). The third attempt
+pairs flops and leaves nearest first, by the distance from the flop to the
+leaf's nearest old sink (the branch is tapped from the leaf's wiring near
+its new pins), each leaf taking new sinks up to a third of its own, and a
+flop still more than 15 um from that sink moves towards it until it is
+15 um away. Before legalization the new flops stood 17.8 um from their
+leaf's nearest old sink at the median and 67.4 um at most; 84 of the 142
+moved, by up to 52.4 um. The 142 flops use 27 leaves. The scan enable
 comes from the nearest scan-enable net with the same cap (the first version
 put 33 new loads on one). Each new flop is stitched into the chain of its
 domain just ahead of the nearest release flop of that domain, so no chain
@@ -85,44 +98,73 @@ changes domain at a new place and none ends on a new flop.
      - 875 (apb_clk 572, core_clk 303)
    * - 1 to 10
      - 866 each
-     - 866, 871, 867, 882, 866, 867, 866, 868, 866, 869
+     - 866, 870, 867, 883, 866, 867, 866, 868, 866, 878
    * - 11 to 14
      - 865 each
-     - 931, 894, 867, 870
+     - 902, 904, 877, 870
    * - 15
      - 865 (core_clk 296, eq_clk 569)
      - 868 (core_clk 299, eq_clk 569)
 
-The new core_clk flops sit where their loads are, so chains 11 and 12 took
-65 and 29 of them. The longest chain grew from 866 to 931 flops, which
-lengthens a scan load by 7.5%.
+The chains are those of the third attempt. The new core_clk flops sit near
+their loads and leaves, so chains 11 and 12 took 37 and 39 of them. The
+longest chain grew from 866 to 904 flops, which lengthens a scan load by
+4.4% (931 and 7.5% in the second attempt).
 
-Hold
-====
+Repair
+======
 
 ``eco/restart/repair.tcl`` runs once in func and once in shift, each in a
-session of its own with SS, TT and FF loaded, placement estimates for the
-new nets and sign-off's extraction of release 1.1 for the rest. Every
-release cell and every net that the ECO did not change is held
-(``dont_touch``) during the repair. ``repair_timing -hold`` with a 10 ps
-margin gave up on some endpoints (RSZ-0064), at -16.3 ps at FF; the stage
-then gives each endpoint left under the margin a delay cell at its own pin,
-the smallest HB*xp67 that reaches the margin with 40 ps of setup kept.
+session of its own with SS, TT and FF loaded. Every release cell and every
+net that the ECO did not change is held (``dont_touch``) during the repair.
+
+In the second attempt the stage read placement estimates and then sign-off's
+extraction of release 1.1, and the second read replaced the first: every
+new net was timed with pin capacitance only (``eco2_bin_enable_qn[7]``, 23 fF
+of wire by the estimate, read 0), so the stage saw no slew miss where
+sign-off found 254 and +15.8 ps of setup where sign-off found -87.2. The
+third attempt writes the placement estimate as SPEF and
+``eco/restart/spef_merge.py`` puts the estimate of each net that is new or
+whose pins differ from the extraction's in place of the old D_NET, in a copy
+of the extraction that the stage reads once (2,142 nets took the estimate in
+func, 1,413 of them new). The clock leaves that only gain a branch keep their
+extraction, so that the old sinks' arrivals stay sign-off's.
+
+The third attempt's stage then repairs, in order:
+
+* slew and capacitance on the new nets (``repair_design``, with every
+  release net held; the old cells are free for it, since it puts buffers in
+  front of their pins, and a held cell refuses that with RSZ-3006).
+  ``scan_mode``'s case analysis is lifted for it, since the resizer passes
+  over a net held constant, and sign-off found 584 ps of slew on its new
+  loads. It found 19 nets and put 45 buffers on them (22 BUFx6f, 19 BUFx4f,
+  3 BUFx12f, 1 BUFx3);
+* setup at SS to a 30 ps margin by sizing the new cells only (buffering and
+  cloning off, every old cell held again): the stage's worst setup went from
+  -12.8 ps to +15.8 ps, release 1.1's own worst path;
+* hold with a 10 ps margin, and 35 ps into the data pins of new flops: a new
+  flop's clock pin hangs on a leaf whose extraction lacks its branch, so it
+  is clocked later than the stage sees (41 ps at FF in the second attempt).
+  ``repair_timing -hold`` gave up on some endpoints (RSZ-0064), and each
+  endpoint left under its margin then gets a delay cell at its own pin, the
+  smallest HB*xp67 that reaches the margin with 40 ps of setup kept.
 
 ::
 
-    before, ss setup 15.8 hold -7.7, tt setup 153.1 hold -18.9, ff setup 214.2 hold -25.9
-    cells added by the repairs: 87
-    after, ss setup 15.8 hold 21.2, tt setup 153.1 hold 12.9, ff setup 214.2 hold 4.8
+    before, ss setup -12.8 hold 17.5, tt setup 151.5 hold 4.3, ff setup 213.0 hold -3.9
+    after slew and setup repair, ss setup 15.8 hold 17.5, tt setup 151.5 hold 4.3, ff setup 213.0 hold -3.9
+    cells added by the repairs: 162
+    after, ss setup 15.8 hold 24.0, tt setup 151.5 hold 12.9, ff setup 213.0 hold 4.8
 
-The misses before the repair were the new scan links (a new flop's QN into
-the next flop's SI) and the new flops' own paths. In func the repair added
-37 hold buffers and 50 delay cells (46 HB1xp67, 1 HB2xp67, 3 HB3xp67);
-shift needed one more buffer. The release's own endpoints with less than
-10 ps of hold sit on held nets and were left as they are. On the flow's own
-view of shift, where scan_enable is free, hold at FF reads +2.8 ps against
-+4.8 in release 1.1, on a scan_enable path to a release flop; sign-off holds
-scan_enable by case analysis in shift.
+In func the repair added 45 slew buffers, 46 hold buffers and 71 delay cells
+(31 HB2xp67, 31 HB3xp67, 8 HB1xp67, 1 HB4xp67); shift needed one more hold
+buffer. The release's own endpoints with less than the margin sit on held
+nets and were left as they are. On the flow's own view of shift, where
+scan_enable is free, hold at FF reads -2.5 ps on scan_enable paths to
+release flops, whose net the ECO changed (new flops' SE pins) and which now
+takes the estimate; sign-off holds scan_enable by case analysis in shift.
+After the route, the flow's final report (OpenROAD's extraction) read
++15.1 ps of setup at SS and +0.6 ps of hold at FF.
 
 Routing
 =======
@@ -238,6 +280,41 @@ The bad-input twin (``make check-eco2-wiring-fault``) moved one segment of
 ``_000000_`` and of the gated clock leaf
 ``clknet_1_0__leaf_u_phase_error.g_entry[0].entry_clk`` and failed on both.
 
+The second attempt's layout failed sign-off's routing check and LVS where
+held wires lay on new cells (Sign-off below): the router checks no fixed
+shape against another, and in the scratch database both the held wiring and
+the cells are fixed. In the third attempt ``eco/restart/route_nets.py``
+first reads the held wiring on M1 and M2 and each new cell's own M1 and M2
+shapes (pins and obstructions; SDFHx1 has three M2 lines across the cell),
+and moves each new cell whose shapes come within the layer's spacing
+(18 nm across the layer's direction) or end-of-line clearance (32 nm along
+it) of held metal to the nearest free sites clear of it, within 10 um; a
+cell with no clean place within 10 um takes the nearest free place where
+only held signal nets pass, and those nets are routed again with the named
+nets. Clock wiring is never crossed. 80 new cells moved, by 4.2 um at the
+median and 10.0 um at most, and 35 held signal nets were named
+(``build/eco2/reports/eco_clear_moves.txt`` and ``eco_clear_released.txt``).
+The database with the moves (``4_route_input.odb``) is the merge's input.
+
+The route then runs in rounds from the same input, each taking the held
+signal nets that the round before left in markers with a named net, and the
+new cells that it found under clock wires, on top of those of the rounds
+before. In the third attempt the first round ended at 54 markers after 16
+passes; 42 held signal nets were released and 5 new cells moved off clock
+wires (by 0.3 to 2.9 um). The second round ended at 2 markers after its
+30th pass, two shorts on M2 between a named net and a held one
+(``eco2_fanout_net_89`` and ``net4870``, ``eco2__0050_`` and
+``_021787_``), which sign-off's LVS also found on the layout merged from
+it. A third round was added to the stage for them: it released the two
+held nets and ended clean, with 0 markers, after 14 passes (about 20
+minutes at 8 threads; the first two rounds took 34 and 25).
+The first two rounds of run eco-restart-third ran as the stage's two-route
+recipe of commit 321840f, and their outputs were copied to the round files
+(``4_routes_first.def``, ``4_routes_second.def`` and their reports) that
+the rules of ``eco/restart.mk`` now name; the third round, the merge and the
+GDS ran from those rules. A build from a clean checkout runs all three rounds
+from the rules and was not run for this record.
+
 A first scratch route ran on one thread, because the Python module's thread
 setting does not reach the router; it is now set through Tcl, and the first
 pass took 5.3 minutes at 8 threads. One run stopped after its route because
@@ -249,7 +326,7 @@ escapes against database names with them; both now drop the escapes.
 Cells added
 ===========
 
-.. list-table:: Cells that ECO 2 adds, by function, with their area (``build/eco2/reports/eco_cells_by_function.txt``, written by ``eco/restart/final.tcl`` on the routed layout)
+.. list-table:: Cells that ECO 2's third attempt adds, by function, with their area (``build/eco2/reports/eco_cells_by_function.txt``, written by ``eco/restart/final.tcl`` on the routed layout of run eco-restart-third)
    :header-rows: 1
 
    * - Function
@@ -266,26 +343,140 @@ Cells added
      - 50.49 um2
    * - APB side (CTRL decode, the restart branch in front of the APB flops, the handshake)
      - 174
-     - 15.09 um2
+     - 15.10 um2
    * - buffers keeping new loads off release nets
      - 72
      - 5.25 um2
    * - fanout buffers of the new nets
      - 122
      - 12.45 um2
-   * - hold buffers and delay cells (func 87, shift 1)
-     - 88
-     - 5.79 um2
+   * - slew buffers of the new nets (repair_design, func)
+     - 45
+     - 6.30 um2
+   * - hold buffers and delay cells (func 117, shift 1)
+     - 118
+     - 8.96 um2
    * - total
-     - 1,501
-     - 173.33 um2
+     - 1,576
+     - 182.82 um2
 
 Every added cell is a buffer or a gate of the patch; no release cell is
-resized, moved or removed by the stages. Two new cells moved 1.7 and 1.9 um
-in the route stage (Routing above).
+resized, moved or removed by the stages: a comparison of the two databases,
+run by hand for this record, found all 86,663 release cells (fill left out)
+with their master, place and orientation unchanged. The second attempt added 1,501 cells (173.33 um2) with no slew
+buffers and 88 hold cells. In the third, new cells moved clear of held
+wiring (80) and off clock wires (5) in the route stage (Routing above).
 
-Sign-off of the ECO 2 layout
-============================
+Sign-off of the third attempt
+=============================
+
+Run eco-restart-third built the layout with ``make eco2-layout`` (commit
+321840f for the placement and repair stages, and the three-round route of the
+commit that adds this record) on the rebuilt release 1.1, and ran
+``signoff run signoff/lammergeier_sfe_eco2.toml --record`` on it (figures in
+``runs/signoff.csv``)::
+
+    SIGNOFF FAIL lammergeier_sfe_eco2 (not signed off): 23 passed; failed: lvs, clocks;
+    open: routing, drc, slack, electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+lvs and clocks failed only because their pending rows, written for the
+second attempt, had nothing left under them: LVS found no short and no open,
+and every clock pin met the slew limit and every port register its skew
+budget. The rows are removed. Passed as before: lock, design, bench (18 of
+18), coverage, mutants, gatesim (24 of 24), rtl, equiv, frozen, goals (1,576
+cells added against at most 1,600; 2,424 nets rerouted against at most
+2,500), size, structure, crossings, constrained, sdc, exceptions, placement,
+grid, parasitics, corners, macros, power (141.17 mW) and IR.
+
+Open, each with its pending row:
+
+* slack: setup in func at SS **+15.1 ps** (release 1.1: +15.8; the
+  second attempt -87.2), so the setup margin at SS is 15.1 ps; hold met at
+  SS, TT and FF in func and at SS and FF in shift, but -0.54 ps at TT in
+  shift on two endpoints (-0.87 ps in all), the worst
+  ``u_pipeline.seg_lock[34]`` to ``u_status_bridge.u_seg_lock_sync.first_stage[34]/D``.
+  That is a release path, which had at least +6.1 ps in release 1.1 (the
+  worst shift hold at TT then); its capture leaf
+  ``clknet_leaf_24_apb_root_clk`` took two of the new apb_clk flops, whose
+  branch the repair stage does not see (their leaves keep their
+  extraction), and its D net is held, so the stage could not mend it.
+* electrical: 13 pins over the 320 ps slew limit at SS in both modes, the
+  worst ``eco2_fanout_106/A`` at 395.8 ps: ``bin_enable[6]`` (an SDFHx1)
+  drives eight fanout buffers 45 to 80 um away, since the flop moved towards
+  its clock leaf's sinks (up to 52 um, Placement above). The estimate that
+  the slew repair saw was under the limit. The second attempt had 254.
+* routing: 380 markers of the router's own checker on the merged layout
+  (second attempt 695): 320 corner spacing (M2 135, M3 167, M4 12, M5 6),
+  39 end-of-line keep-outs, 10 end-of-line spacing, 6 V3 cut spacing and 4
+  M4 minimum area at the clock branches' taps, and 1 metal spacing. Every
+  one of them lies between a net that the scratch route routed and a held
+  net (or, for 9 corner-spacing markers, a held wire and a new cell's own
+  shape), and the scratch route's own check reported none of them: it ended
+  with 0 markers. Its checker takes the held wiring as special wiring and
+  measures shorts and parallel spacing against it, but not the corner,
+  end-of-line and cut rules; sign-off's checker reads the same wires as
+  regular routing.
+* drc: M2.S.6 42 and M3.S.6 80 (corner to corner, 20 nm), M4.S.2 2 and
+  M5.S.2 4 on the 100 windows drawn, the same corner rule seen by the deck.
+
+The project's own checks on the same layout (``make eco2-own-checks``, each
+with its bad-input twin):
+
+* scan shift simulation: passed on all 16 chains (866 to 904 flops); its twin
+  failed on chain 5.
+* four-state reset run on the patched copy: passed, every control output
+  known at all 9,455 samples; its twin failed.
+* TT hold: func passed (+12.6 ps); shift failed, -0.5 ps on 2 endpoints
+  (the release path above).
+* skew and insertion: core_clk skew at SS 80.4 ps against 80 failed (second
+  attempt 84.8, release 1.1 76.2); at TT and FF it passed (FF 75.6 ps);
+  insertion 319.4 ps at SS and 229.1 ps at FF, under 350.
+* hold cells by cause: passed, 8,024 cells, 585.3 um2, 5.03% of the
+  standard-cell area against 10%.
+* SLVT share and utilization: SLVT 7.56% of 79,842 cells (limit 28%);
+  utilization 55.74%.
+* crossing tolerance: passed, eq_clk may lead by 28.9 ps and lag by 53.0 ps
+  at FF (release 1.1: 32.6 and 49.5), 56.4 / 71.5 ps at TT and 102.3 /
+  103.7 ps at SS, against 25; its twin failed.
+* wiring comparison: passed, and its twin failed on both moved nets::
+
+      nets in start 79156, in ECO 80732, new 1576
+      nets named by the ECO 2397, rerouted 848, named and unchanged 0
+      clock nets with a new branch 27
+      eco wiring: 79156 passed, 0 failed
+
+  The 2,397 named nets are the 2,318 new or changed ones, the 35 held nets
+  named where new cells found no clean place, and the 44 released by the
+  route's rounds; no other net changed its wiring, and each of the 27 clock
+  leaves kept its old wiring and gained a branch to its new sinks only.
+* patch proof: 29,643 proven, 0 unproven; its twin left 2 unproven.
+* views: written from this layout (``make eco2-views``, not committed) and
+  compared with it on sign-off's extraction (``make views-compare`` with
+  ``VIEW_BUILD=build/eco2``): PASS, every port group within 5 ps at SS, TT
+  and FF in both modes; the unfitted twin failed with 3,270 differences.
+
+What the third attempt left, and what a fourth would take:
+
+* The scratch route's own check is blind to the corner, end-of-line and cut
+  rules between its routes and the held wiring, so a clean scratch route
+  does not mean a clean layout. A fourth attempt would check each round's
+  merged layout with the router's checker on regular wiring, as sign-off
+  does, and feed its markers into the next round: as blockages beside the
+  held wire for the routed net, so that no further held net has to be
+  routed again (the goal of at most 2,500 rerouted nets leaves 76).
+* The hold miss is on a release path whose capture leaf gained new sinks.
+  New flops should avoid leaves whose old sinks end hold paths with little
+  slack at TT or FF, or the stage should time the leaves with their new
+  branch (the estimate of the leaf, or the routed branch of a first round).
+* The slew misses come from moving flops towards their leaves while their
+  fanout buffers stay by the loads; the move should take the loads into
+  account, or the fanout buffers should follow the flop, and the slew
+  repair should keep a margin for the routed wire.
+* core_clk skew at SS (80.4 ps against 80) comes from the same branches.
+
+
+Sign-off of the second attempt
+==============================
 
 Run eco-restart-route built the layout with ``make eco2-views`` at commit
 027712f on the rebuilt release 1.1 (run signoff-new-machine), and ran
@@ -343,8 +534,8 @@ Failed:
 * clocks: 16 clock pins over the 60 ps slew limit at TT, the worst 76.1 ps at
   ``restart_pending[6]/CLK``, new flops on their branches.
 
-A third attempt at the route was written and tried on the layout of this
-run: before each scratch route, held signal nets whose metal overlaps a new
+A trial route was written and tried on the layout of this run, before the
+third attempt: before each scratch route, held signal nets whose metal overlaps a new
 cell's own shapes are routed again with the named nets, and a new cell under
 held clock metal moves to free sites clear of it. It stopped before routing:
 ``u_pipeline.fresh[28]`` found no free site within 150 sites and six rows
@@ -353,50 +544,62 @@ where that area's clock leaves run. It is not in the repository. Routing the
 147 overlapping nets again would take the nets rerouted to about 2,473, near
 the ECO's bound of 2,500.
 
-The next attempt has to place the new cells, and above all the new flops,
+The third attempt (below) was to place the new cells, and above all the new flops,
 where no held metal lies on their own shapes, at the patch stage, and size
 and buffer the new cells on the routed parasitics, with the hold margin of
 the new scan links set from the routed clock arrival.
 
-.. list-table:: Release 1.1 and the ECO 2 layout (run eco-restart-route, sign-off)
+.. list-table:: Release 1.1 and the ECO 2 layout (runs eco-restart-route and eco-restart-third, sign-off)
    :header-rows: 1
 
    * - Figure
      - Release 1.1 (run signoff-release-1.1)
-     - ECO 2 layout (run eco-restart-route)
+     - ECO 2 second attempt (run eco-restart-route)
+     - ECO 2 third attempt (run eco-restart-third)
    * - Setup, func, SS
      - +15.8 ps
      - -87.2 ps (2 endpoints)
+     - +15.1 ps
    * - Hold, func and shift, SS / TT / FF
      - func +21.2 / +12.9 / +4.8 ps, shift +8.9 / +6.1 / +4.8 ps
      - TT -5.6 ps, FF -11.1 ps in both modes (SS passed)
+     - func +25.4 / +12.6 / +3.1 ps, shift +0.3 / -0.5 / +1.6 ps
    * - Clock-pin slew, TT
      - within 60 ps
      - 76.1 ps on 16 new flops
+     - 43.9 ps at most
    * - Pins over the slew limit, SS
      - none
      - 254
+     - 13
    * - Routing markers; LVS shorts
      - 0; 0
      - 695; 99
+     - 380; 0
    * - Power
      - 140.62 mW
      - 141.24 mW
+     - 141.17 mW
    * - Cell area (without taps, fill and macros)
      - 11,447 um2
      - 11,620 um2
+     - 11,630 um2
    * - Wire length
      - 591,944 um
      - 624,330 um
+     - 623,311 um
    * - Cells added
      - 48 (ECO 1)
      - 1,501 (173.33 um2)
+     - 1,576 (182.82 um2)
    * - Nets rerouted (sign-off's count)
      - 335
      - 2,326
+     - 2,424
    * - Scan flops, longest chain
      - 13,851, 866
      - 13,993, 931
+     - 13,993, 904
 
 The project's own checks ran on the same layout (``make eco2-own-checks``,
 each with its bad-input twin; ``make check-reset-x`` and its twin were run

@@ -31,16 +31,16 @@ lammergeier_sfe_eco,timed_endpoints,58751
 lammergeier_sfe_eco,wire_length_um,591944
 lammergeier_sfe_eco2,bench_latency_cycles,13
 lammergeier_sfe_eco2,bench_symbol_rate_permille,1000
-lammergeier_sfe_eco2,cell_area_um2,11620.2
+lammergeier_sfe_eco2,cell_area_um2,11629.7
 lammergeier_sfe_eco2,core_area_um2,43544
 lammergeier_sfe_eco2,die_area_um2,45477.9
 lammergeier_sfe_eco2,excepted_endpoints,7070
 lammergeier_sfe_eco2,exceptions,20
-lammergeier_sfe_eco2,hold_slack_ns,-0.011105
+lammergeier_sfe_eco2,hold_slack_ns,-0.000541
 lammergeier_sfe_eco2,max_delays_ns,14.9679
 lammergeier_sfe_eco2,period_ns,0.967867
-lammergeier_sfe_eco2,power_mw,141.236
-lammergeier_sfe_eco2,setup_slack_ns,-0.087192
+lammergeier_sfe_eco2,power_mw,141.173
+lammergeier_sfe_eco2,setup_slack_ns,0.015109
 lammergeier_sfe_eco2,synth_cells,70193
 lammergeier_sfe_eco2,timed_endpoints,59321
-lammergeier_sfe_eco2,wire_length_um,624333
+lammergeier_sfe_eco2,wire_length_um,623311

@@ -1,18 +1,18 @@
-"""List the held signal nets that the first scratch route left in markers with the nets that it routes.
+"""List the held signal nets that a scratch route left in markers with the nets that it routes.
 
 A held net keeps its release wiring as fixed metal. Where that metal sits on the only way into a pin of a
 new or changed net, the router cannot clear the marker, however long it runs: the first scratch route of
 this ECO ended with most of its markers as shorts on M2 between a routed net and a held wire beside a pin.
-Each held signal net in such a marker is routed again in the second scratch route. Clock nets stay held,
+Each held signal net in such a marker is routed again in the next scratch route. Clock nets stay held,
 since no clock net's wiring may change but for a branch, and so do the supplies.
 
 A marker between a routed net and a held clock net cannot be cleared that way: the clock wire must stay.
 Such a marker is a request to move the new cell whose pin it touches (route_scratch.py finds the cell and
-its new place in the second route).
+its new place in the next route).
 
 Usage: route_release.py DRC_REPORT ROUTED_NETS BRANCH_NETS ROUTE_INPUT_DEF RELEASED_NETS RELEASED_REPORT
        MOVE_REQUESTS
-ROUTED_NETS is the list of nets that the first route routed; BRANCH_NETS the clock nets that gain a branch.
+ROUTED_NETS is the list of nets that that route routed; BRANCH_NETS the clock nets that gain a branch.
 RELEASED_NETS gets one name a line, RELEASED_REPORT each name with the marker that released it, and
 MOVE_REQUESTS a line for each clock marker: the routed net, the clock net and the marker's box in um.
 """
@@ -96,7 +96,7 @@ if kind is not None:
 open(released_path, "w").write("".join(f"{net}\n" for net in sorted(released)))
 open(moves_path, "w").write("".join(f"{row}\n" for row in moves))
 with open(report_path, "w") as report:
-    report.write(f"# {markers} markers after the first scratch route; {len(released)} held signal nets in them are "
+    report.write(f"# {markers} markers after the scratch route; {len(released)} held signal nets in them are "
                  f"routed again, {len(kept)} held nets stay held\n")
     for net in sorted(released):
         report.write(f"released {net}: {released[net]}\n")

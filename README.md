@@ -47,10 +47,13 @@ restart logic goes into the layout gate by gate on existing nets, and only
 the changed nets are routed, with every other wire held
 (`runs/eco-restart.rst`). The patched copy passes the bench, coverage and
 mutants (30 of 30), and the inserted logic is proved equivalent to the
-synthesis of the patched copy. The ECO layout (run eco-restart-route,
-commit 027712f) passes equivalence, gate simulation, the frozen check and
-its goals, but fails sign-off on setup, hold, slew, routing, DRC and LVS,
-as listed under Open; release 1.1 stays the hand-off.
+synthesis of the patched copy. The third attempt's ECO layout (run
+eco-restart-third: placement and repair of commit 321840f, and the route
+rounds of the commit that records it) passes
+equivalence, gate simulation, LVS, the frozen check, its goals, setup
+(+15.1 ps at SS) and clock slew, but sign-off stays open on hold (-0.54 ps
+at TT in shift), slew (13 pins), routing (380 markers) and DRC, as listed
+under Open; release 1.1 stays the hand-off.
 
 **Release 1.0.1** is commit baffae6 (run signoff-clean-checkout): the same
 release layout without the ECO. Its figures stand beside release 1.1's
@@ -230,21 +233,24 @@ Flow notes:
 
 ## Open
 
-- Release 1.2 (ECO 2) is not signed off. Its scratch route of the changed
-  nets now ends with 0 markers (the global router sees the held wiring, and
-  a second route takes the held nets left in markers of the first), and the
-  wiring comparison passed on 79,156 nets with 36 clock branches. Sign-off
-  of that layout (run eco-restart-route) fails: setup -87.2 ps at SS on the
-  new bin select flops' long nets, hold -5.6 / -11.1 ps at TT / FF on a new
-  scan link, 254 pins over the slew limit at SS and 16 clock pins over 60 ps
-  at TT, the reset ports meeting logic without a buffer, and 695 routing
-  markers, 99 LVS shorts and new DRC classes where release wires that the
-  route held lie on the new cells (their pins, and the scan flops' M2),
-  which the router does not check against each other
-  (`runs/eco-restart.rst`). `signoff run --release` on its configuration
-  was not run. `signoff run --release` on release 1.1's configuration
-  passed (run release-1.1-check).
-- ECO 2's new flops lengthen the longest scan chain from 866 to 931 flops.
+- Release 1.2 (ECO 2) is not signed off, after three attempts
+  (`runs/eco-restart.rst`). In the third (run eco-restart-third) the repair
+  stages time new nets on their estimate merged into sign-off's extraction,
+  repair their slew and setup, new cells move clear of held wiring before
+  the scratch route, and the route runs in three rounds to 0 markers.
+  Sign-off passes setup (+15.1 ps at SS), clock slew, LVS and the goals, and
+  fails on: hold -0.54 ps at TT in shift on 2 release endpoints into
+  `u_seg_lock_sync.first_stage[34]`, whose capture leaf took two new flops;
+  13 pins over the slew limit at SS (a bin select flop 45 to 80 um from its
+  fanout buffers); 380 routing markers and the DRC corner rules, each
+  between a scratch-routed net and a held one, which the scratch route's
+  checker does not measure against held wiring kept as special wiring. The
+  own checks fail on TT hold in shift (-0.5 ps) and on core_clk skew at SS
+  (80.4 ps against 80). `signoff run --release` on its configuration was not
+  run. `signoff run --release` on release 1.1's configuration passed (run
+  release-1.1-check).
+- ECO 2's new flops lengthen the longest scan chain from 866 to 904 flops
+  (931 in the second attempt).
 - ECO 1's detailed route stops once on DRT-1231, a pin without an access
   point on a net that the ECO did not touch; `eco/route.sh` routes that net
   again in a second run, which ends with no marker (`runs/eco-crossing-delay.rst`).
