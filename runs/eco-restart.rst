@@ -625,8 +625,9 @@ list with spaces):
   at FF (release 1.1: 32.6 and 49.5), 57.4 / 70.7 ps at TT and 103.4 /
   102.7 ps at SS, against 25.
 * wiring comparison and its twin: as above.
-* patch proof and its twin: as in The patch. ``signoff run
---release`` on the ECO 2 configuration was not run, since the layout fails
+* patch proof and its twin: as in The patch.
+
+``signoff run --release`` on the ECO 2 configuration was not run, since the layout fails
 sign-off; the views of this layout were written (``build/eco2/views``) but
 not committed, and release 1.1's stay under ``views/``. Those views were
 compared with the layout on sign-off's extraction (``make views-compare``
