@@ -11,10 +11,10 @@ TIMING_PARASITICS ?= spef
 TIMING_FLOW_LOGS ?= $(FLOW_BUILD)/logs
 TIMING_OPENROAD = openroad -no_init -no_splash -exit -threads $(CHECKS_THREADS)
 
-TIMING_CHECKS = check-tt-hold check-tt-hold-fault check-clock-tree check-clock-tree-fault \
+TIMING_CHECKS = check-tt-hold check-tt-hold-fault check-tt-hold-gates-fault check-clock-tree check-clock-tree-fault \
 	check-hold-cells check-hold-cells-fault check-cell-share check-cell-share-fault
 
-.PHONY: check-timing check-timing-fault check-tt-hold check-tt-hold-fault check-clock-tree check-clock-tree-fault \
+.PHONY: check-timing check-timing-fault check-tt-hold check-tt-hold-fault check-tt-hold-gates-fault check-clock-tree check-clock-tree-fault \
 	check-hold-cells check-hold-cells-fault check-cell-share check-cell-share-fault hold-cells-report
 
 # database, reports folder
@@ -35,7 +35,7 @@ endef
 
 check-timing: check-tt-hold check-clock-tree check-hold-cells check-cell-share
 
-check-timing-fault: check-tt-hold-fault check-clock-tree-fault check-hold-cells-fault check-cell-share-fault
+check-timing-fault: check-tt-hold-fault check-tt-hold-gates-fault check-clock-tree-fault check-hold-cells-fault check-cell-share-fault
 
 # hold at TT in both modes
 check-tt-hold: $(TIMING_DB)
@@ -53,6 +53,15 @@ check-tt-hold-fault: $(TIMING_DB)
 		$(TIMING_OPENROAD) -log $(TIMING_CASES)/tt_hold_slow_core_leaf.log checks/timing/tt_hold.tcl
 	$(call timing_expect_fail,$(TIMING_CASES)/tt_hold_slow_core_leaf.log,FAIL tt hold func)
 	grep -A10 '^FAIL tt hold func' $(TIMING_CASES)/tt_hold_slow_core_leaf.log | grep -qFf $(TIMING_CASES)/slow_core_leaf.sinks
+
+# Read without the clock gates' constraints, the scan links of the registers behind the gates have no
+# hold check, and the check must name them.
+check-tt-hold-gates-fault: $(TIMING_DB)
+	mkdir -p $(TIMING_CASES)
+	! $(call timing_env,$(TIMING_DB),$(TIMING_CASES)) TIMING_MODE=shift TIMING_SHIFT_GATES=0 \
+		$(TIMING_OPENROAD) -log $(TIMING_CASES)/tt_hold_shift_no_gates.log checks/timing/tt_hold.tcl
+	$(call timing_expect_fail,$(TIMING_CASES)/tt_hold_shift_no_gates.log,FAIL tt hold shift scan links timed)
+	grep -A1 '^FAIL tt hold shift scan links timed' $(TIMING_CASES)/tt_hold_shift_no_gates.log | grep -q 'u_phase_error'
 
 # clock trees at each corner, and scan_clk in shift for the record
 check-clock-tree: $(TIMING_DB)

@@ -6,8 +6,8 @@ ECO2_CONFIG := signoff/lammergeier_sfe_eco2.toml
 
 .PHONY: eco2-source eco2-bench eco2-bench-ci eco2-lint eco2-synth
 
-$(ECO2_SOURCE)/design.json: $(ECO2_PATCHES) eco/restart/source.py design.json $(wildcard rtl/*.sv tb/*.sv)
-	$(PYTHON) eco/restart/source.py $(ECO2_SOURCE) $(ECO2_PATCHES)
+$(ECO2_SOURCE)/design.json: $(ECO2_PATCHES) eco/source.py design.json $(wildcard rtl/*.sv tb/*.sv)
+	$(PYTHON) eco/source.py $(ECO2_SOURCE) $(ECO2_PATCHES)
 
 eco2-source: $(ECO2_SOURCE)/design.json
 

@@ -89,8 +89,9 @@ proc clock_insertion_rows {} {
     return $rows
 }
 
-# In shift, scan_enable is freed as in the flow's own view of the mode, so that the registers behind
-# clock gates are clocked, with the scan ports' budget from the chip-level constraints.
+# In shift, scan_enable is freed as in the flow's own view of the mode, the flops' SE pins too, so that
+# the registers behind clock gates are clocked, with the scan ports' budget from the chip-level
+# constraints.
 proc free_scan_enable {chip_sdc} {
     set input [open $chip_sdc]
     set found [regexp {# scan_clk mean register arrival ([0-9.]+) ps} [read $input] -> mean]
@@ -100,6 +101,8 @@ proc free_scan_enable {chip_sdc} {
     }
     set enable [get_ports scan_enable]
     unset_case_analysis $enable
+    unset_case_analysis [get_pins -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"] \
+                             -filter "lib_pin_name == SE"]
     set_input_delay -clock scan_clk -max [expr {4000 + $mean}] $enable
     set_input_delay -clock scan_clk -min $mean $enable
 }

@@ -13,6 +13,12 @@ load_stage $results/final.odb $corner
 set input [open [file join $flow_root constraints $mode.sdc]]
 set block_lines [split [string trimright [read $input]] "\n"]
 close $input
+set gate_lines {}
+if {$mode eq "shift"} {
+    set input [open [file join $flow_root constraints shift_clock_gates.sdc]]
+    set gate_lines [split [string trimright [read $input]] "\n"]
+    close $input
+}
 
 # constraints for the model
 # The top level times its own drivers and loads, so set_driving_cell, which write_timing_model counts
@@ -53,12 +59,18 @@ write_timing_model -library_name lammergeier_sfe_$corner -cell_name lammergeier_
 dict for {name clock} $offsets {
     dict set offsets $name [list $clock [mean_clock_arrival $clock]]
 }
-set chip_lines [list "# written by flow/views.tcl from constraints/$mode.sdc for the routed layout at [string toupper $corner]" \
+set sources [expr {$mode eq "shift" ? "constraints/shift.sdc and constraints/shift_clock_gates.sdc" : "constraints/$mode.sdc"}]
+set chip_lines [list "# written by flow/views.tcl from $sources for the routed layout at [string toupper $corner]" \
     "# Budgets count from the clock at the pin. The Liberty model of this corner contains the block's OCV" \
     "# derates, and the top level times its own drivers, so neither is set here." ""]
+# The clock gates' lines come last, as in sign-off, and their budget on scan_enable stays out of the
+# port timing below, which frees scan_enable itself.
 set delay_lines {}
 set skipping 0
-foreach line $block_lines {
+set block_count [llength $block_lines]
+set index 0
+foreach line [concat $block_lines $gate_lines] {
+    incr index
     if {$skipping} {
         set skipping [expr {$line ne "\}"}]
     } elseif {[string match {if \{\[info exists ::clock_tree_built\]*} $line]} {
@@ -73,7 +85,9 @@ foreach line $block_lines {
         set sign [expr {$command eq "set_input_delay" ? 1 : -1}]
         set restated [format "%s -clock %s %s%.1f %s" $command $clock $side [expr {$value + $sign * $mean}] $objects]
         lappend chip_lines $restated
-        lappend delay_lines $restated
+        if {$index <= $block_count} {
+            lappend delay_lines $restated
+        }
     } elseif {[regexp {at_mean_arrival|\{\*\}\$} $line]} {
         error "views: cannot restate this line of $mode.sdc: $line"
     } elseif {[regexp {^set_driving_cell |^set_timing_derate |^source /opt/signoff/} $line]} {

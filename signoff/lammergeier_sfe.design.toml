@@ -8,7 +8,7 @@ sdc = ["constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/shift.sdc", "constraints/shift_clock_gates.sdc"]
 
 [[macro]]
 name = "fakeregfile_64x64"

@@ -151,13 +151,7 @@ if {$mode eq "func" && [dict exists $means core_clk] && [dict exists $means eq_c
     result "core_clk to eq_clk mean $corner" $problems [format "%.1f ps, limit %.0f ps" $offset $limit_mean_offset]
 }
 
-# In func every sink must have a clock. In shift the registers behind clock gates have none, because
-# the timer passes no clock through a gate whose scan_enable is held at 1.
-if {$mode eq "func"} {
-    result "every sink clocked" $unreached "[llength $unreached] of [dict size $sinks] sinks without a clock"
-} else {
-    note "sinks without a clock: [llength $unreached] of [dict size $sinks]"
-}
+result "every sink clocked" $unreached "[llength $unreached] of [dict size $sinks] sinks without a clock"
 
 # A macro hung on another domain's tree still counts as a clocked sink, so each macro's clock is
 # compared with the clocks of the registers that drive its inputs.

@@ -108,6 +108,9 @@ proc read_mode {mode} {
     }
     set ::clock_tree_built 1
     read_sdc [file join $::repository constraints $mode.sdc]
+    if {$mode eq "shift" && [setting TIMING_SHIFT_GATES 1]} {
+        read_sdc [file join $::repository constraints shift_clock_gates.sdc]
+    }
     set ideal {}
     foreach clock [all_clocks] {
         if {![$clock is_propagated]} {

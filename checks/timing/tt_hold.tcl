@@ -9,8 +9,6 @@ if {$parasitics eq "spef"} {
     check_annotation
 }
 
-# scan_enable stays held at 1 in shift, as in sign-off, so the registers behind clock gates are not
-# timed in that mode.
 read_mode $mode
 
 set worst [worst_slack -min]
@@ -35,6 +33,19 @@ foreach clock [all_clocks] {
     if {[llength $paths]} {
         note [format "  worst hold into %s: %.1f ps" [get_name $clock] [get_property [lindex $paths 0] slack]]
     }
+}
+
+# Every scan link must have a hold check, those into and out of the registers behind clock gates too.
+if {$mode eq "shift"} {
+    set links [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SI"]
+    set untimed {}
+    foreach pin $links {
+        set slack [get_property $pin slack_min]
+        if {![string is double -strict $slack] || $slack > 1e20} {
+            lappend untimed [get_full_name $pin]
+        }
+    }
+    result "tt hold shift scan links timed" $untimed "[llength $untimed] of [llength $links] SI pins without a hold check"
 }
 
 set detail [file join $report_dir tt_hold_${mode}_paths.rpt]

@@ -1,4 +1,4 @@
-"""Copy the frozen RTL, bench and design.json into a folder and apply the ECO 2 patches to the copy.
+"""Copy the frozen RTL, bench and design.json into a folder and apply an ECO's patches to the copy.
 
 Files whose content is unchanged keep their dates, so that a change of the bench alone leaves the
 synthesis of the copy standing. rtl.json holds only the RTL's part of design.json, for the flow.
@@ -13,7 +13,7 @@ import subprocess
 import sys
 import tempfile
 
-root = pathlib.Path(__file__).resolve().parents[2]
+root = pathlib.Path(__file__).resolve().parents[1]
 target = pathlib.Path(sys.argv[1])
 patches = [pathlib.Path(name).resolve() for name in sys.argv[2:]]
 prefix = pathlib.Path(os.path.abspath(target)).relative_to(root)
