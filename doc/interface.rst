@@ -135,7 +135,8 @@ The channelizer presents one sample per core_clk cycle in slot order. The
 first valid sample after the clear sweep aligns the block's slot counter.
 Samples are taken into the channels 48 cycles after an alignment. A valid
 sample whose ch_slot differs from the counter realigns it, sets SLOT_ERROR,
-flushes the channel operations in flight and starts the 48-cycle wait again.
+flushes the operations of its own and later samples and starts the 48-cycle
+wait again.
 ch_slot is ignored while ch_valid is low, so valid gaps never realign.
 
 Symbol output
@@ -267,14 +268,16 @@ read-only registers are ignored without an error.
      - 0
      - [7:0] dropped extra symbols of channel s, saturating at 255
 
-Staging registers read back what was written. The running configuration is a
-copy of them in the core domain, loaded by APPLY and after every core reset.
-The response (apb_pready) is registered, so every access has at least one wait
-state. A read of the staging registers has exactly one and is never held by a
-load in flight. Lock bits are level bits synchronized into apb_clk one by one,
-so a read of SEG_LOCK_LO during lock changes can mix old and new bits of
-different channels. A DROP read takes a snapshot of the counter in the core
-domain by a request and acknowledge, and apb_pready stays low until it returns.
+Bits that the Fields column does not name read 0, except in the staging
+registers, which read back the whole word written. The running configuration
+is a copy of them in the core domain, loaded by APPLY and after every core
+reset. The response (apb_pready) is registered, so every access has at least
+one wait state. A read of the staging registers has exactly one and is never
+held by a load in flight. Lock bits are level bits synchronized into apb_clk
+one by one, so a read of SEG_LOCK_LO during lock changes can mix old and new
+bits of different channels. A DROP read takes a snapshot of the counter in the
+core domain by a request and acknowledge, and apb_pready stays low until it
+returns.
 
 RESTART (release 1.2) gives one channel the initial state of the clear sweep
 while the other channels run on, as the specification describes under Channel
@@ -307,8 +310,10 @@ Requests that meet
    * - a DROP read while a snapshot or a load is in flight
      - apb_pready stays low until the earlier transfer ends, then the
        snapshot is taken
-   * - APPLY, CLEAR or a DROP read while the core is in reset
-     - completes at once; APPLY and CLEAR do nothing, DROP reads zero
+   * - APPLY, CLEAR or a DROP read while CORE_RESET reads 1
+     - completes at once; APPLY and CLEAR do nothing, DROP reads zero. A
+       transfer already waiting when CORE_RESET rises completes then. A DROP
+       read returns zero, or the count if its snapshot returned first
    * - two decisions for one channel before its next sample
      - both are added into the channel's phase-error entry
    * - a decision in the cycle that the channel's entry is consumed
@@ -384,14 +389,28 @@ Reset
    :header-rows: 1
 
    * - Reset
+     - Reset ends on
      - First transfer accepted after release
    * - rst_core_n
-     - samples: 48 core_clk cycles after the first valid sample that follows
-       the 256-cycle clear sweep; decisions: after the sweep
+     - core_clk edge 4
+     - The clear sweep takes edges 5 to 260. The first valid sample
+       registered from ch_* on edge 260 or later loads the slot counter, and
+       samples are taken from the 48th edge after it. Decisions are taken
+       from the first eq_clk edge after core_clk edge 260.
    * - rst_eq_n
-     - symbols resume on the first eq-aligned core edge after both sides are
-       free; decisions from the first eq_clk edge after the synchronized
-       release
+     - eq_clk edge 4
+     - Symbols resume on the first eq-aligned core edge after both sides are
+       free, which for an eq reset alone is the core edge of eq_clk edge 5.
+       Symbols whose sample is registered from ch_* on or after the tenth
+       core_clk edge before that edge are sent. Decisions are taken from
+       eq_clk edge 5.
    * - rst_apb_n
-     - the first APB transfer after the synchronized release completes
-       normally
+     - apb_clk edge 4
+     - A transfer whose setup phase is on edge 5 or later completes normally,
+       and a transfer that starts earlier waits with apb_pready low and
+       completes after it.
+
+Edges are counted in the domain's own clock from the rise of its reset pin,
+the first edge after the rise being edge 1. A rise inside the recovery window
+of the first synchronizer flop can delay the end of the reset, and every edge
+that follows from it, by one edge of that clock.

@@ -74,8 +74,10 @@ The counter is loaded from ch_slot by the first sample with ch_valid = 1 after
 the clear sweep, and again by any valid sample whose ch_slot differs from the
 counter. A load that follows a mismatch sets the sticky SLOT_ERROR status bit.
 A load sets the frame parity to 0 for the frame of the loading sample, and the
-parity inverts at every wrap from 47 to 0 after it. Channel operations run from the first load on, one per cycle. A load flushes
-every operation in flight, and the operations of the 48 cycles that follow a
+parity inverts at every wrap from 47 to 0 after it. Channel operations run
+from the first load on, one per cycle. A load flushes the operations of the
+loading sample and of later samples. Every operation whose sample came before
+it completes and writes back. The operations of the 48 cycles that follow a
 load have no effect: they write no state, make no symbol and update no sync
 bin. From the 48th cycle after a load, samples are accepted and operations take
 effect. The status bit ALIGNED shows this state.
@@ -280,7 +282,7 @@ The operation is of one of four kinds:
      - no symbol, skip_pending := 0
    * - extra
      - mid frame, extra_pending = 1
-     - phi - 2^14
+     - phi - 2^14, or 0 where that is negative
      - symbol v, extra_pending := 0, no timing update
    * - mid
      - mid frame, extra_pending = 0
@@ -402,9 +404,10 @@ on eq_clk. An on-time symbol of an enabled channel is always written; if the
 buffer is full it is dropped and the sticky OVERFLOW bit is set. An extra
 symbol is written only if the buffer holds at most two symbols, and is
 otherwise dropped and counted in the channel's DROP counter (8 bits,
-saturating). A symbol of a disabled channel is never written. The eq_clk side
-takes one symbol per eq_clk cycle and presents it on sym_* for exactly one
-eq_clk cycle with sym_valid = 1. Symbols leave in the order they were made.
+saturating). A symbol of a disabled channel is never written and never
+counted in DROP. The eq_clk side takes one symbol per eq_clk cycle and
+presents it on sym_* for exactly one eq_clk cycle with sym_valid = 1. Symbols
+leave in the order they were made.
 
 Pipeline and latency
 ====================
@@ -446,9 +449,10 @@ Reset behaviour
    * - Event
      - Outcome
    * - core reset (alone)
-     - loop state and all core flops return to reset values; the sweep runs
-       when it ends; the core requests one load of its configuration from the
-       APB staging registers; symbols already in the buffer are discarded;
+     - loop state and all core flops return to reset values and every
+       phase-error entry clears; the sweep runs when it ends; the core
+       requests one load of its configuration from the APB staging registers;
+       symbols already in the buffer are discarded;
        sym_valid stays low and pe_valid is ignored until the sweep ends
    * - eq reset (alone)
      - the eq side's flops clear, sym_valid is low; the core side discards
@@ -460,7 +464,17 @@ Reset behaviour
    * - APPLY written
      - the core shadows load from the staging registers by a four-phase
        request and acknowledge; APB writes to staging registers wait
-       (apb_pready low) while a load is in flight
+       (apb_pready low) while a load is in flight. The running configuration
+       loads on the core_clk edge that the Restart timing table gives for the
+       pending bit, counted from the APPLY write. An operation whose sample is
+       registered from ch_* no earlier than five edges before that edge uses
+       the new value of every field, and one registered 14 or more edges
+       before it uses the old values. An operation in between takes each
+       field old or new, at the fixed stage that reads it. LOCK_THRESHOLD and
+       UNLOCK_THRESHOLD are each read on two successive edges, and the
+       operation whose sample is registered eight edges before the load reads
+       them on both sides of it. Its lock and unlock tests then each give the
+       result of either the old or the new value
    * - APPLY or a snapshot read while the core is in reset
      - the access completes at once: APPLY does nothing (the load after the
        core reset applies the staging registers), a DROP read returns zero
@@ -688,7 +702,9 @@ Special cases
    * - Case
      - Behaviour
    * - a valid ch_slot above 47
-     - a mismatch: the counter is loaded, SLOT_ERROR is set
+     - a mismatch: the counter is loaded as for slot 47, and SLOT_ERROR is
+       set. As the first valid sample after the sweep it loads the counter in
+       the same way and leaves SLOT_ERROR clear
    * - decisions while operations have no effect (before the first load,
        during the 48 cycles after a load)
      - they accumulate in the channel's entry and are consumed by its first
