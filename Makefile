@@ -41,11 +41,11 @@ coverage:
 early: place
 	$(SIGNOFF) run $(CONFIG) --early build/flow/4_place.odb
 
-# what CI runs on every landing; the bench, the benches of ECO 2 and ECO 3 and the flow run side by side, and the flow's
+# what CI runs on every landing; the bench, ECO 3's bench and the flow run side by side, and the flow's
 # own checks beside the early sign-off run once placement is done. The placement is not timing-driven, since
 # none of these checks reads its timing; the setting goes with the build folder (flow/Makefile.inc).
 test: model-test
-	$(MAKE) -j 5 bench-ci eco2-bench-ci eco3-bench-ci flow-ci early FLOW_GPL_TIMING_DRIVEN=0
+	$(MAKE) -j 5 bench-ci eco3-bench-ci flow-ci early FLOW_GPL_TIMING_DRIVEN=0
 
 # The project's own checks, each with its run on a bad input, then the sign-off command.
 -include checks/sim.mk
@@ -56,19 +56,19 @@ OWN_CHECKS ?= $(SIM_CHECKS) $(TIMING_CHECKS)
 own-checks:
 	$(MAKE) -k $(OWN_CHECKS)
 
-# ECO 1 reads the release layout and sign-off's extraction of it (eco/eco.mk).
+# ECO 1 reads the release layout and sign-off's extraction of it (eco/eco.mk), and ECO 3 ECO 1's
+# (eco/mend.mk). ECO 2 (eco/restart.mk) is not signed off and stays out of make signoff and CI.
 -include eco/eco.mk
--include eco/restart.mk
 -include eco/mend.mk
+-include eco/restart.mk
 
-# Release 1.0's layout with its own checks and sign-off, then ECO 1 on it (release 1.1) and ECO 2 on
-# that (release 1.2), each judged the same way with its own configuration.
+# Release 1.0.1's layout with its own checks and sign-off, then ECO 1 on it (release 1.1) and ECO 3 on
+# that (release 1.1.1), each judged the same way with its own configuration.
 signoff: synth views
 	status=0; \
 	$(MAKE) own-checks || status=1; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) eco-signoff || status=1; \
-	$(MAKE) eco2-signoff || status=1; \
 	$(MAKE) eco3-signoff || status=1; \
 	exit $$status
 

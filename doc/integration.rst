@@ -7,9 +7,14 @@ chip. The chip level places it, brings its clocks, resets and supplies to the
 pins, and times its ports from the Liberty models. Port functions and
 registers are in the interface manual.
 
-These notes are for release 1.1: the layout of release 1.0 with ECO 1,
-which adds 48 delay cells on the eq_clk to core_clk crossing paths and keeps
-every other cell, pin, port and the clock tree (sign-off's frozen check).
+These notes are for release 1.1.1. Its layout is release 1.1's: the layout
+of release 1.0 with ECO 1, which adds 48 delay cells on the eq_clk to
+core_clk crossing paths and keeps every other cell, pin, port and the clock
+tree (sign-off's frozen check). ECO 3 changes no cell. It mends an
+out-of-range index in the derotator's RTL, to which the netlist was already
+equal, and times the shift links of the registers behind the clock gates
+[eco-mend], so the chip-level shift constraints change (Chip-level
+constraints).
 Figures measured on a layout are followed by the run that measured them, in
 brackets: [signoff-release-1.1] is ``make signoff`` from a clean checkout of
 commit c006e3b, which signs off both layouts and compares release 1.1's
@@ -235,8 +240,8 @@ Every output has a longest and a shortest clock-to-output arc. The shortest
 is marked ``min_delay_arc`` and carries an sdf_cond of its own, which keeps
 OpenSTA from merging the two. The bounds of the reset ports, and in each mode
 those of the ports that the mode only holds, appear as setup arcs.
-scan_enable has the arcs of a shift run with it free, for tools that time the
-registers behind clock gates that way. scan_mode, held in both modes, has
+scan_enable has the arcs of a shift run with it free, as the chip-level
+shift constraints leave it. scan_mode, held in both modes, has
 none. VDD and VSS are supply pins, and the area is the outline's.
 
 Check arcs are scalar, found with an ideal edge at each input, and the output
@@ -249,8 +254,8 @@ Chip-level constraints
 ======================
 
 ``lammergeier_sfe_MODE_CORNER.sdc`` holds the block's own constraints for the
-mode (``constraints/func.sdc`` or ``constraints/shift.sdc``) with the
-following changes.
+mode (``constraints/func.sdc``, or ``constraints/shift.sdc`` followed by
+``constraints/shift_clock_gates.sdc``) with the following changes.
 
 .. list-table::
    :header-rows: 1
@@ -272,7 +277,13 @@ following changes.
      - the tree is built; those procedures are not part of the hand-off
 
 Clocks, uncertainty, case analysis, loads and every exception with its reason
-are as in the block's own constraints. The reset, scan and held-port bounds
+are as in the block's own constraints. In shift, scan_enable is held at 1 at
+the SE pins of the scan flops rather than at the port, and carries the scan
+ports' budget into the 48 clock gates, because OpenSTA passes no clock edge
+through an ICG whose SE is held at 1. With the port held instead, the 768
+flops behind the gates would be unclocked and their scan links untimed. With
+the Liberty model, where no scan flop is visible, the file only frees
+scan_enable under that budget, which matches the model's scan_enable arcs. The reset, scan and held-port bounds
 keep -ignore_clock_latency.
 
 Resets
@@ -346,7 +357,8 @@ apb_clk domain and passes into core_clk, and chain 15 passes from core_clk
 into eq_clk, each through a lockup latch (a DLL cell, sized by repair) that
 holds the last flop of the earlier domain until the falling edge. The reset
 synchronizers are not on the chains. Shift meets hold at every corner,
-+4.8 ps at FF [signoff-release-1.1]. Chain 0's lockup latch stays beside the
++4.8 ps at FF [eco-mend], every scan link included: the links into and out
+of the 768 flops behind the clock gates keep +8.1 ps at FF. Chain 0's lockup latch stays beside the
 last apb_clk flop, where the stitch put it, since no apb_clk leaf lies within
 20 um of the first core_clk flop; chain 15's latch was moved beside the first
 eq_clk flop and is clocked from a core_clk leaf there. Every clock pin,
@@ -393,9 +405,9 @@ Release 1.2
 Release 1.2 adds the restart of one channel: CTRL bit 2 RESTART with the
 channel in bits [13:8], and STATUS bit 5 RESTART_BUSY (interface manual). No
 port, pin or supply changes, and the chip-level constraints stay as they
-are. Its layout is ECO 2 on release 1.1's database, which is not signed
+are. Its layout is ECO 2 on release 1.1's database, set aside and not signed
 off: on the layout of run eco-restart-third, its third attempt, sign-off
-is open on hold at TT in shift, slew, routing and DRC (``runs/eco-restart.rst``). Release 1.1's views
+is open on hold at TT in shift, slew, routing and DRC (``runs/eco-restart.rst``). Release 1.1.1's views
 and every figure above therefore remain the hand-off, and no figure of this
 section replaces one above.
 

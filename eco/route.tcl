@@ -1,8 +1,6 @@
 source [file join [file dirname [info script]] .. flow common.tcl]
 
-# the edited stage: ECO 1's delay cells unless ECO_ROUTE_START names another
-set start [expr {[info exists ::env(ECO_ROUTE_START)] ? $::env(ECO_ROUTE_START) : "1_delay"}]
-load_stage $build_dir/$start.odb {ss ff}
+load_stage $build_dir/1_delay.odb {ss ff}
 set block [ord::get_db_block]
 set reports [file join $build_dir reports]
 set results [file join $build_dir results]

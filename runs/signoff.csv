@@ -44,3 +44,18 @@ lammergeier_sfe_eco2,setup_slack_ns,0.015109
 lammergeier_sfe_eco2,synth_cells,70193
 lammergeier_sfe_eco2,timed_endpoints,59321
 lammergeier_sfe_eco2,wire_length_um,623311
+lammergeier_sfe_eco3,bench_latency_cycles,13
+lammergeier_sfe_eco3,bench_symbol_rate_permille,1000
+lammergeier_sfe_eco3,cell_area_um2,11446.9
+lammergeier_sfe_eco3,core_area_um2,43544
+lammergeier_sfe_eco3,die_area_um2,45477.9
+lammergeier_sfe_eco3,excepted_endpoints,6704
+lammergeier_sfe_eco3,exceptions,21
+lammergeier_sfe_eco3,hold_slack_ns,0.004819
+lammergeier_sfe_eco3,max_delays_ns,14.9679
+lammergeier_sfe_eco3,period_ns,0.967867
+lammergeier_sfe_eco3,power_mw,140.623
+lammergeier_sfe_eco3,setup_slack_ns,0.015764
+lammergeier_sfe_eco3,synth_cells,68922
+lammergeier_sfe_eco3,timed_endpoints,58799
+lammergeier_sfe_eco3,wire_length_um,591944

@@ -14,46 +14,59 @@ as a hard macro with the views and notes of `doc/integration.rst`.
 
 ![routed layout](doc/layout.png)
 
-Routed layout of release 1.1 (run signoff-release-1.1), drawn by
-`scripts/layout_picture.py` from `build/eco/results/final.odb`: the eight
+Routed layout of release 1.1, which release 1.1.1 keeps cell for cell (run
+signoff-release-1.1), drawn by `scripts/layout_picture.py` from
+`build/eco/results/final.odb`: the eight
 sync banks (orange) along the north edge, the six register files (green) on
 the south edge, the keep-out (red) at the north-east corner, standard cells
 shaded by density (fill, decap and taps left out), signal pins in magenta.
 At this scale it is the picture of release 1.0.1, which differs by 48 cells.
 
-**Status: Release 1.1, signed off at commit c006e3b.** Release 1.1 is
-release 1.0.1's layout with ECO 1, which adds 48 delay cells on the eq_clk
-to core_clk crossing paths so that eq_clk may lead or lag core_clk by at
-least 25 ps at SS, TT and FF (release 1.0.1 took 6.3 ps of lead at FF). A
-clean checkout of commit c006e3b, with an empty build folder, ran `make -j 3
-signoff SIGNOFF_JOBS=9` with no step by hand: synthesis to GDS and the views
-of the release layout, its own checks and sign-off, then the ECO on that
-database, the ECO's views, its sign-off and own checks and the views
-comparison (`runs/signoff-release-1.1.rst`). Sign-off gave
+**Status: Release 1.1.1.** Release 1.1.1 is release 1.1's layout, cell
+for cell and wire for wire, under ECO 3 (`runs/eco-mend.rst`, run
+eco-mend). ECO 3 mends the derotator's out-of-range index (a signed index
+that a four-state simulator reads as unknown) in a patched copy of the
+frozen RTL (`eco/mend/rtl.patch`), and times the shift links of the 768
+flops behind the 48 clock gates (`constraints/shift_clock_gates.sdc`). None
+of those links is short of 5 ps at any corner, so no cell changes. On the
+build of the commit that records run eco-mend (not a clean-checkout `make signoff`), the whole
+`signoff run signoff/lammergeier_sfe_eco3.toml --record` gave
+
+    SIGNOFF FAIL lammergeier_sfe_eco3 (not signed off): 29 passed; failed: rebuilt; not applicable: antenna, levels, faults, record
+
+because it ran while release 1.1's views were still being built. The views
+check alone, run again once they were built, passed (4 of 4; the views
+equal the committed ones byte for byte). Equivalence with the mended copy's
+synthesis and the RTL match with the mended RTL pass, with 0 cells added,
+moved or rerouted. Every own check of `make eco3-own-checks` passed and
+every twin failed as it must. Release 1.1.1 is therefore not yet signed off
+by one whole run: a clean-checkout `make signoff` is the next step (Open).
+
+**Release 1.1** is commit c006e3b (run signoff-release-1.1): release
+1.0.1's layout with ECO 1, which adds 48 delay cells on the eq_clk to
+core_clk crossing paths so that eq_clk may lead or lag core_clk by at least
+25 ps at SS, TT and FF (release 1.0.1 took 6.3 ps of lead at FF). A clean
+checkout of that commit, with an empty build folder, ran `make -j 3 signoff
+SIGNOFF_JOBS=9` with no step by hand (`runs/signoff-release-1.1.rst`), and
+sign-off gave
 
     SIGNOFF PASS lammergeier_sfe: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
     SIGNOFF PASS lammergeier_sfe_eco: 29 passed; not applicable: lock, antenna, levels, faults, record
 
-(lock is N/A in a clone, which has no locked limits beside it; the limits
-file in `signoff/` is the locked one), with `signoff/pending` empty, and every own check passed and failed on its
-bad input. The ECO, its path analysis and its figures before and after are
-in `runs/eco-crossing-delay.rst`.
+with every own check passing and failing on its bad input. Those runs read
+the shift constraints of that commit, under which the 768 flops behind the
+clock gates had no shift timing. The ECO and its figures before and after
+are in `runs/eco-crossing-delay.rst`.
 
-**Release 1.2 is not signed off.** It adds a restart of one channel
-(CTRL RESTART, STATUS RESTART_BUSY; the specification's Channel restart
-section) as ECO 2 on release 1.1's routed database: the RTL and bench
-changes are patches in `eco/restart/` that make applies to a copy, the
-restart logic goes into the layout gate by gate on existing nets, and only
-the changed nets are routed, with every other wire held
-(`runs/eco-restart.rst`). The patched copy passes the bench, coverage and
-mutants (30 of 30), and the inserted logic is proved equivalent to the
-synthesis of the patched copy. The third attempt's ECO layout (run
-eco-restart-third: placement and repair of commit 321840f, and the route
-rounds of the commit that records it) passes
-equivalence, gate simulation, LVS, the frozen check, its goals, setup
-(+15.1 ps at SS) and clock slew, but sign-off stays open on hold (-0.54 ps
-at TT in shift), slew (13 pins), routing (380 markers) and DRC, as listed
-under Open; release 1.1 stays the hand-off.
+**Release 1.2 is not signed off, and is set aside.** It adds a restart of
+one channel (CTRL RESTART, STATUS RESTART_BUSY; the specification's Channel
+restart section) as ECO 2 on release 1.1's routed database, with the RTL
+and bench changes as patches in `eco/restart/`. After three attempts
+(`runs/eco-restart.rst`, run eco-restart-third) its sign-off stays open on
+hold (-0.54 ps at TT in shift), slew (13 pins), routing (380 markers) and
+DRC, as listed under Open. Its scripts and patches stay in `eco/restart/`
+and `eco/restart.mk`, outside `make signoff` and CI; they run as recorded at
+commit 2619717 (`make eco2-signoff`), and do not carry ECO 3's mend.
 
 **Release 1.0.1** is commit baffae6 (run signoff-clean-checkout): the same
 release layout without the ECO. Its figures stand beside release 1.1's
@@ -66,15 +79,17 @@ shrank the die to 300.78 x 151.20 um.
 
 ## Targets
 
-Release 1.1's figures come from run signoff-release-1.1 in `runs/`: `make
-signoff` from a clean checkout of commit c006e3b, with the whole
-`signoff run signoff/lammergeier_sfe_eco.toml --record` (`runs/signoff.csv`,
-rows `lammergeier_sfe_eco`) and `make eco-own-checks` on the ECO layout.
+Release 1.1.1's figures come from run eco-mend: the whole `signoff run
+signoff/lammergeier_sfe_eco3.toml --record` (`runs/signoff.csv`, rows
+`lammergeier_sfe_eco3`) and the own checks of `make eco3-own-checks` on
+release 1.1's layout, at the commit that records that run. Each equals release 1.1's figure
+of run signoff-release-1.1, whose shift rows did not yet cover the links
+behind the clock gates.
 Release 1.0.1's come from run signoff-clean-checkout (commit baffae6), which
 run signoff-release-1.1 repeated byte for byte in `runs/signoff.csv` (rows
 `lammergeier_sfe`). Slack is sign-off's, from its own extraction.
 
-| Target | Limit | Release 1.1 | Release 1.0.1 | State |
+| Target | Limit | Release 1.1.1 | Release 1.0.1 | State |
 |---|---|---|---|---|
 | Crossing tolerance, eq_clk lead / lag, SS | >= 25 ps each (own script, sign-off's extraction) | 107.3 / 99.1 ps | 63.6 / 99.5 ps | met |
 | Crossing tolerance, eq_clk lead / lag, TT | >= 25 ps each | 60.6 / 67.6 ps | 28.1 / 68.1 ps | met |
@@ -82,8 +97,8 @@ run signoff-release-1.1 repeated byte for byte in `runs/signoff.csv` (rows
 | Setup, SS, 5% OCV, func | slack >= 0 | +15.8 ps | +16.7 ps | met |
 | Setup, shift | slack >= 0 | +4.50 ns at SS | +4.50 ns at SS | met |
 | Hold, func, SS / TT / FF | slack >= 0 | +21.2 / +12.9 / +4.8 ps | +20.8 / +12.9 / +5.0 ps | met |
-| Hold, shift, SS / TT / FF | slack >= 0 | +8.9 / +6.1 / +4.8 ps | +8.8 / +6.0 / +5.0 ps | met |
-| Hold at TT, own script | slack >= 0 | func +12.9 ps, shift +6.1 ps | func +12.9 ps, shift +6.0 ps | met |
+| Hold, shift, SS / TT / FF | slack >= 0, every scan link | +8.9 / +6.1 / +4.8 ps over every scan link, the 885 links into and out of the flops behind the clock gates included (+32.5 / +17.5 / +8.1 ps), and scan_enable into the gates (+728.8 / +559.1 / +469.3 ps) | +8.8 / +6.0 / +5.0 ps, read again with the gated links (+32.7 / +17.7 / +8.2 ps) by ECO 3's hold stage on sign-off's extraction | met |
+| Hold at TT, own script | slack >= 0, every SI pin timed | func +12.9 ps, shift +6.1 ps, 0 of 13,851 SI pins untimed | func +12.9 ps, shift +6.0 ps (before the gated links were timed) | met |
 | Hold and delay cells | <= 10% of standard-cell area | 5.03% (7,906 cells, 576.3 um2): SRAM pins 2.49%, scan shift 2.21%, same-domain functional paths 0.29%, domain crossing 0.05% (73 cells, the ECO's 48 among them) | 5.01% (7,858 cells, 572.8 um2), domain crossing 0.02% | met |
 | Skew, core_clk, SS / TT / FF | <= 80 ps, every sink | 76.2 / 72.4 / 72.4 ps | 76.6 / 72.7 / 72.6 ps | met |
 | Skew, eq_clk, SS / TT / FF | <= 80 ps | 39.1 / 35.4 / 33.5 ps | 39.1 / 35.4 / 33.5 ps | met |
@@ -99,8 +114,8 @@ run signoff-release-1.1 repeated byte for byte in `runs/signoff.csv` (rows
 | Bench and coverage | signoff bars; 90% of lines and branches | bench 12 of 12 runs; lines 99.6%, branches 96.3% | the same | met |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | the same | met |
 | Gate simulation | every run from four starts, both netlists | 24 of 24 runs, both netlists, from three random starts and all ones | the same | met |
-| Equivalence, RTL match, structure, crossings, size | signoff | all pass: 13,865 registers proved against the synthesised netlist, 14,202 against the RTL; 498 crossings; 69,086 cells at synthesis | the same | met |
-| Frozen (ECO) | ports, logic, clock tree, placement, pins, outline kept | 0 changes in each; 48 cells added, none removed or moved; 335 nets rerouted | not applicable | met |
+| Equivalence, RTL match, structure, crossings, size | signoff | all pass: 13,865 registers proved against the mended copy's synthesis, 14,202 against the mended RTL; 68,922 cells at synthesis of the copy | 13,865 and 14,202 against the frozen RTL's; 69,086 cells | met |
+| Frozen (ECO) | ports, netlist, clock tree, placement, pins, outline kept | ECO 3 against release 1.1: 0 changes in each, 0 cells added and 0 nets rerouted; ECO 1 against release 1.0.1: 48 cells added, none removed or moved, 335 nets rerouted | not applicable | met |
 | Placement, macros, grid, power | signoff | all pass; 78,266 standard cells; power 140.6 mW on the workload (an estimate, with the macros' stated power) | all pass; 78,218 standard cells | met |
 | Constraints, exceptions, SDC, parasitics, corners | signoff | all pass | all pass | met |
 | Clocks | clock-pin slew at TT <= 60 ps; port-register skew | 43.9 ps at worst; port skew within its bound in both modes | the same | met |
@@ -111,17 +126,20 @@ run signoff-release-1.1 repeated byte for byte in `runs/signoff.csv` (rows
 | Hand-off views | committed views equal the rebuilt ones | `views/` equal the ECO layout's, `views/1.0/` the release layout's | | met |
 | Scan shift, own simulation | every chain | 16 chains, 13,851 flops, shift through all | the same | met |
 | Four-state reset run | no unknown control output | 9,455 samples, none unknown | the same | met |
+| Four-state run under traffic | no unknown output once symbols flow | 8,078 cycles, 4,039 symbols, none unknown (mended copy) | fails: sym_value unknown 100.7 ns after the first symbol (frozen RTL) | met in 1.1.1 |
 
 ## Hand-off
 
-The hand-off is release 1.1's. `make eco-views` (which `make signoff` runs)
-builds it into `build/eco/views/` from the ECO layout, and `make views` builds
+The hand-off is release 1.1.1's, whose layout and views are release 1.1's
+and whose chip-level shift constraints now time the links behind the clock
+gates. `make eco-views` (which `make signoff` runs) builds it into
+`build/eco/views/` from the ECO layout, and `make views` builds
 release 1.0.1's into `build/flow/views/` from the release layout: the GDS with
 the macros merged, the LEF abstract, Liberty timing models at SS, TT and FF
 (both modes in one cell), the netlist, the SPEF, the chip-level SDC of each
 mode and corner, and the report of hold buffers and delay cells by cause.
-Release 1.1's abstract and three models are committed under `views/` (`make
-release-views VIEW_BUILD=build/eco`) and release 1.0.1's under `views/1.0/`
+Release 1.1's abstract and three models, which are release 1.1.1's, are
+committed under `views/` (`make release-views VIEW_BUILD=build/eco`) and release 1.0.1's under `views/1.0/`
 (`make release-views RELEASE_VIEWS_DIR=views/1.0`); each sign-off
 configuration holds its own to the ones it rebuilds. The two abstracts are
 the same; the models differ by at most 1.1 ps on an arc. They are written by
@@ -140,13 +158,13 @@ The project needs these installed tools and nothing else from outside:
 |---|---|
 | `signoff` | the project's sign-off command: bench, coverage, mutants, gate simulation, equivalence, crossings, timing, layout, DRC and LVS; only its SIGNOFF PASS is sign-off |
 | Verilator | RTL simulation (run by `signoff`) and the scan shift simulation |
-| Icarus Verilog | the four-state reset run |
+| Icarus Verilog | the four-state reset run and the four-state run under traffic |
 | OpenROAD-flow-scripts with Yosys (read_slang) | synthesis, and the GDS merge through KLayout |
 | OpenROAD | floorplan, power grid, placement, scan stitching, clock trees, routing, ECO, the hand-off views, the flow's checks, the project's timing scripts and the layout picture |
 | Yosys | the scan shift simulation's netlist reading |
 | Python 3 with numpy | reference model, vector generator and the scan shift simulation's driver |
 | Tcl (tclsh) | merging and fitting the timing models, and their comparison report |
-| make, jq, patch | build glue, and the patched copy of ECO 2 (installed by `.ci/run`) |
+| make, jq, patch | build glue, and the patched copies of ECO 3 and ECO 2 (installed by `.ci/run`) |
 
 ## Repository
 
@@ -157,19 +175,20 @@ The project needs these installed tools and nothing else from outside:
 | `tb/` | the self-checking top-level bench and its run list |
 | `model/` | bit-accurate reference model, its self-checks and the vector generator |
 | `tests/cases/` | generated vectors (`model_*`, by `model/gen_cases.py`) and the scripts that make the bad inputs of the project's own checks |
-| `constraints/` | SDC of the `func` and `shift` modes |
+| `constraints/` | SDC of the `func` and `shift` modes; `shift_clock_gates.sdc` follows `shift.sdc` wherever the shift mode is timed but in the flow's own stages |
 | `flow/` | ORFS synthesis settings and the project's own Tcl stages, synthesis to GDS and views |
-| `checks/` | the project's own checks: floorplan and scan, scan shift simulation, four-state reset run, TT hold, clock skew and insertion, hold cells by cause, SLVT share and utilization, and ECO 2's wiring comparison |
-| `eco/` | ECO 1 on the release layout (release 1.1): delay cells on the eq_clk to core_clk paths, their routing, and its make rules; `eco/restart/` and `eco/restart.mk`, ECO 2 on release 1.1 (release 1.2): the RTL and bench patches, the restart as a patch module with its port map and proof, and the layout stages |
-| `signoff/` | sign-off configurations of the release, of ECO 1 and of ECO 2, the design settings that they share, the locked limits and the list of open items |
-| `views/` | release 1.1's abstract and timing models, and release 1.0's under `views/1.0/` (generated, see Hand-off) |
+| `checks/` | the project's own checks: floorplan and scan, scan shift simulation, four-state reset run, four-state run under traffic, TT hold, clock skew and insertion, hold cells by cause, SLVT share and utilization, and ECO 2's wiring comparison |
+| `eco/` | ECO 1 on the release layout (release 1.1): delay cells on the eq_clk to core_clk paths, their routing, and its make rules; `eco/mend/` and `eco/mend.mk`, ECO 3 on release 1.1 (release 1.1.1): the derotator's RTL patch and the hold stage of the shift links behind the clock gates; `eco/source.py`, the patched copies; `eco/restart/` and `eco/restart.mk`, ECO 2 on release 1.1 (release 1.2, set aside): the RTL and bench patches, the restart as a patch module with its port map and proof, and the layout stages |
+| `signoff/` | sign-off configurations of the release and of ECOs 1, 3 and 2, the design settings that they share, the locked limits and the list of open items |
+| `views/` | release 1.1's (and 1.1.1's) abstract and timing models, and release 1.0's under `views/1.0/` (generated, see Hand-off) |
 | `doc/` | specification (with floorplan and clock trees), interface manual, design review, integration notes, layout picture |
 | `runs/` | run table (`runs.csv`), sign-off figures (`signoff.csv`) and records of the deciding runs |
 
 ## Use
 
 `make test` is the test command: the model's self-checks, then the bench,
-coverage and mutants under `signoff` beside the flow through placement
+coverage and mutants under `signoff`, and the bench on ECO 3's patched copy,
+beside the flow through placement
 with its own checks (constraints that match nothing, unconstrained endpoints,
 macros, supplies in func and in shift, and the floorplan and scan check, which
 must also fail on a database with a cell in the keep-out, side by side), and
@@ -207,8 +226,16 @@ cells, `eco/route.sh` and `eco/route.tcl` route, fill and extract, then the
 GDS), its views, its whole sign-off with `--record`
 (`signoff/lammergeier_sfe_eco.toml`), its own checks with the crossing
 tolerance check and its bad-input twin (`make eco-own-checks`), and the views
-comparison on sign-off's extraction. Release 1.0.1 alone is `make signoff`
-at commit baffae6. `make picture` redraws `doc/layout.png` from the ECO
+comparison on sign-off's extraction. Then `make eco3-signoff`: the mended
+copy in `build/eco3/source/` and its synthesis, the hold stage
+(`eco/mend/hold.tcl`, `make eco3-hold`), which fails if any scan link behind
+the clock gates or clock-gate enable has less than 5 ps of shift hold at
+any corner on sign-off's extraction of release 1.1, the whole sign-off of
+`signoff/lammergeier_sfe_eco3.toml` with `--record`, and the own checks
+against the mended copy with the four-state run under traffic and its twin
+on the frozen RTL (`make eco3-own-checks`, timing on sign-off's extraction).
+Release 1.0.1 alone is `make signoff` at commit baffae6, and release 1.1 at
+commit c006e3b. `make picture` redraws `doc/layout.png` from the ECO
 layout.
 
 Flow notes:
@@ -233,8 +260,26 @@ Flow notes:
 
 ## Open
 
+- Release 1.1.1 has not had one whole clean-checkout `make signoff`. Run
+  eco-mend built release 1.0.1 and ECO 1 from scratch with the committed
+  scripts, but the release's own sign-off run was stopped to give ECO 1's
+  detailed route the memory (a first route run was killed for lack of it),
+  so the configurations of releases 1.0.1 and 1.1 were not run again in full
+  under the new shift constraints; their shift hold with the gated links is
+  known from ECO 3's hold stage (1.0.1) and from ECO 3's sign-off on the
+  same layout (1.1). The views check of release 1.1.1 passed in a run of
+  its own, after the whole run had read the views while they were built.
+- A sign-off run writes its extraction afresh, with a new date line, and
+  ECO 1's stage copies the release's extraction whenever its content
+  differs, so a second sign-off of the release makes `make` redo ECO 1's
+  route. `make signoff` runs that sign-off once.
+- The reference model stops on an extra symbol whose phase lies below the
+  window after the clamp, where the specification and the RTL interpolate
+  at p = 0.
 - Release 1.2 (ECO 2) is not signed off, after three attempts
-  (`runs/eco-restart.rst`). In the third (run eco-restart-third) the repair
+  (`runs/eco-restart.rst`), and is set aside on release 1.1. Its patched
+  copy does not carry ECO 3's mend of the derotator, and its runs read the
+  shift constraints without `constraints/shift_clock_gates.sdc`. In the third (run eco-restart-third) the repair
   stages time new nets on their estimate merged into sign-off's extraction,
   repair their slew and setup, new cells move clear of held wiring before
   the scratch route, and the route runs in three rounds to 0 markers.
@@ -275,9 +320,11 @@ Flow notes:
   drop among them.
 - The flow's ECO stage swaps threshold-voltage flavours only. Its shift
   hold rounds reached 0.0 ps on the flow's own view of shift, short of their
-  5 ps margin, because the paths left start at scan_enable, which sign-off
-  holds by case analysis; sign-off read shift hold at +5.0 ps at FF on
-  release 1.0.1 and +4.8 ps on release 1.1.
+  5 ps margin, on paths that start at scan_enable. Sign-off and the own
+  checks hold scan_enable at 1 at the scan flops' SE pins and time it only
+  into the clock gates' SE pins, which keep far more. The flow still times shift
+  with scan_enable free and without `constraints/shift_clock_gates.sdc`, so
+  that the frozen releases rebuild as they were.
 - Setup has +15.8 ps at SS, and core_clk's skew over every sink 76.2 ps at SS
   against 80 (release 1.1): both margins are thin, and a later layout change
   may take them.
