@@ -14,10 +14,11 @@ ECO_ORFS = env -u MAKEFLAGS -u MFLAGS TMPDIR=/tmp $(MAKE) --no-print-directory -
 
 .PHONY: eco-layout eco-views eco-own-checks eco-signoff
 
-# The extraction is copied only when its content changes, since every sign-off run writes it again.
+# The extraction is copied only when its content changes (eco/spef_same.sh skips the *DATE line,
+# which every sign-off run writes again).
 $(ECO_PARASITICS)/%.spef: FORCE
 	mkdir -p $(ECO_PARASITICS)
-	cmp -s $(RELEASE_PARASITICS)/$*.spef $@ || cp $(RELEASE_PARASITICS)/$*.spef $@
+	sh eco/spef_same.sh $(RELEASE_PARASITICS)/$*.spef $@ || cp $(RELEASE_PARASITICS)/$*.spef $@
 
 $(ECO_BUILD)/1_delay.odb: $(FLOW_BUILD)/results/final.odb $(foreach corner,$(ECO_CORNERS),$(ECO_PARASITICS)/$(corner).spef) \
 		$(FLOW_ROOT)/eco/crossing_delay.tcl $(FLOW_ROOT)/flow/common.tcl $(FLOW_ROOT)/constraints/func.sdc

@@ -44,7 +44,7 @@ ECO3_ENV = cd $(FLOW_ROOT) && mkdir -p $(ECO3_BUILD)/logs $(ECO3_BUILD)/reports 
 
 $(ECO3_PARASITICS)/%.spef: FORCE
 	mkdir -p $(ECO3_PARASITICS)
-	cmp -s $(ECO3_START_PARASITICS)/$*.spef $@ || cp $(ECO3_START_PARASITICS)/$*.spef $@
+	sh eco/spef_same.sh $(ECO3_START_PARASITICS)/$*.spef $@ || cp $(ECO3_START_PARASITICS)/$*.spef $@
 
 $(ECO3_BUILD)/reports/eco_shift_hold.txt: $(ECO3_START) $(foreach corner,SS TT FF,$(ECO3_PARASITICS)/$(corner).spef) \
 		$(FLOW_ROOT)/eco/mend/hold.tcl $(FLOW_ROOT)/flow/common.tcl $(FLOW_ROOT)/constraints/shift.sdc \

@@ -77,7 +77,7 @@ ECO2_ORFS = env -u MAKEFLAGS -u MFLAGS TMPDIR=/tmp $(MAKE) --no-print-directory 
 
 $(ECO2_PARASITICS)/%.spef: FORCE
 	mkdir -p $(ECO2_PARASITICS)
-	cmp -s $(ECO2_START_PARASITICS)/$*.spef $@ || cp $(ECO2_START_PARASITICS)/$*.spef $@
+	sh eco/spef_same.sh $(ECO2_START_PARASITICS)/$*.spef $@ || cp $(ECO2_START_PARASITICS)/$*.spef $@
 
 $(ECO2_PATCH)/patch.json: $(ECO2_PATCH)/patch.v
 	yosys -q -p "read_verilog $<; write_json $@"
