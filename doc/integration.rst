@@ -18,7 +18,9 @@ constraints).
 Figures measured on a layout are followed by the run that measured them, in
 brackets: [signoff-release-1.1] is ``make signoff`` from a clean checkout of
 commit c006e3b, which signs off both layouts and compares release 1.1's
-views with its layout on sign-off's extraction. [signoff-seventh-pass] is
+views with its layout on sign-off's extraction. [signoff-release-1.1.1] is
+``make signoff`` at commit 0f21b17, which signs off releases 1.0.1, 1.1 and
+1.1.1 with the shift links behind the clock gates timed. [signoff-seventh-pass] is
 the sign-off run on the layout of release 1.0 (commit c7d25de), and
 [views-seventh-pass] the views of that layout and their comparison with it;
 they stand for release 1.1 where the ECO cannot change them (outline, pins,
@@ -357,7 +359,7 @@ apb_clk domain and passes into core_clk, and chain 15 passes from core_clk
 into eq_clk, each through a lockup latch (a DLL cell, sized by repair) that
 holds the last flop of the earlier domain until the falling edge. The reset
 synchronizers are not on the chains. Shift meets hold at every corner,
-+4.8 ps at FF [eco-mend], every scan link included: the links into and out
++4.8 ps at FF [signoff-release-1.1.1], every scan link included: the links into and out
 of the 768 flops behind the clock gates keep +8.1 ps at FF. Chain 0's lockup latch stays beside the
 last apb_clk flop, where the stitch put it, since no apb_clk leaf lies within
 20 um of the first core_clk flop; chain 15's latch was moved beside the first

@@ -34,5 +34,6 @@ signoff-new-machine,make synth views and eco-views with both sign-off runs at co
 release-1.1-check,signoff run --release on ECO 1's configuration (release 1.1) on the layout of signoff-new-machine: SIGNOFF PASS 31 passed,+15.8,0,+4.8 (FF func); +4.8 (FF shift),0,0 routing markers; DRC no class beyond stock; LVS clean,11447
 eco-restart,ECO 2 (per-channel restart) on release 1.1: 1501 cells placed and hold repaired (estimates); scratch route of the 2233 changed nets with every other wire held: 5170 markers after its first pass and 213 after its tenth; not clean; wiring comparison passed (no unnamed net changed; 36 clock branches),+15.8 (estimate),not measured,+4.8 (FF func); +2.8 (FF shift; estimates),not run,213 router markers (not clean),not measured
 eco-restart-route,ECO 2 layout at commit 027712f: scratch route with the held wiring seen by the global router and a second route of 57 released held nets (2 new cells moved off clock wires): 0 router markers; wiring comparison passed; sign-off of the ECO 2 configuration SIGNOFF FAIL (23 passed; routing 695 markers; LVS 99 shorts; DRC M2.S.6 49 and M3.S.6 76; slew; clock-pin slew),-87.2 (SS func),-155.8,-11.1 (FF func and shift),0,695 routing markers (sign-off); 99 LVS shorts,11620
-eco-restart-third,ECO 2 third attempt: repair on the estimate of new nets merged into sign-off's extraction (slew and setup repaired on new cells); 80 new cells moved clear of held wiring; three-round scratch route to 0 markers (79 held signal nets routed again: 35 under new cells, 44 from route markers); wiring comparison passed; sign-off of the ECO 2 configuration SIGNOFF FAIL (23 passed; open: hold at TT in shift -0.54 ps; 13 slew pins; routing 380 markers; DRC corner rules; LVS clean; clock slew met),+15.1 (SS func),0,-0.5 (TT shift),0,380 routing markers (sign-off); LVS clean,11630
+eco-restart-third,ECO 2 third attempt: repair on the estimate of new nets merged into sign-off's extraction (slew and setup repaired on new cells); 80 new cells moved clear of held wiring; three-round scratch route to 0 markers (79 held signal nets routed again: 35 under new cells; 44 from route markers); wiring comparison passed; sign-off of the ECO 2 configuration SIGNOFF FAIL (23 passed; open: hold at TT in shift -0.54 ps; 13 slew pins; routing 380 markers; DRC corner rules; LVS clean; clock slew met),+15.1 (SS func),0,-0.5 (TT shift),0,380 routing markers (sign-off); LVS clean,11630
 eco-mend,ECO 3 on release 1.1 (release 1.1.1): derotator index mended in a patched copy; shift links behind the clock gates timed (885 SI pins) and none short of 5 ps (+8.1 ps at FF); no cell changed; sign-off of the ECO 3 configuration 29 passed with the views check failed while the views were built and passed alone,+15.8 (SS func),0,+4.8 (FF func and shift),0,0 routing markers; DRC no class beyond stock; LVS clean,11447
+signoff-release-1.1.1,make signoff at commit 0f21b17 on the build of run eco-mend (not a clean checkout; no layout stage redone): SIGNOFF PASS on releases 1.0.1 (29 passed) 1.1 (30) and 1.1.1 (30; 31 with --release) with the shift links behind the clock gates timed; every own check passed and every twin failed,+15.8 (SS func),0,+4.8 (FF func and shift),0,0 routing markers; DRC no class beyond stock; LVS clean,11447

@@ -5,14 +5,14 @@ lammergeier_sfe,cell_area_um2,11443.4
 lammergeier_sfe,core_area_um2,43544
 lammergeier_sfe,die_area_um2,45477.9
 lammergeier_sfe,excepted_endpoints,6704
-lammergeier_sfe,exceptions,20
+lammergeier_sfe,exceptions,21
 lammergeier_sfe,hold_slack_ns,0.00501
 lammergeier_sfe,max_delays_ns,14.9679
 lammergeier_sfe,period_ns,0.967867
 lammergeier_sfe,power_mw,140.621
 lammergeier_sfe,setup_slack_ns,0.016736
 lammergeier_sfe,synth_cells,69086
-lammergeier_sfe,timed_endpoints,58751
+lammergeier_sfe,timed_endpoints,58799
 lammergeier_sfe,wire_length_um,591890
 lammergeier_sfe_eco,bench_latency_cycles,13
 lammergeier_sfe_eco,bench_symbol_rate_permille,1000
@@ -20,14 +20,14 @@ lammergeier_sfe_eco,cell_area_um2,11446.9
 lammergeier_sfe_eco,core_area_um2,43544
 lammergeier_sfe_eco,die_area_um2,45477.9
 lammergeier_sfe_eco,excepted_endpoints,6704
-lammergeier_sfe_eco,exceptions,20
+lammergeier_sfe_eco,exceptions,21
 lammergeier_sfe_eco,hold_slack_ns,0.004819
 lammergeier_sfe_eco,max_delays_ns,14.9679
 lammergeier_sfe_eco,period_ns,0.967867
 lammergeier_sfe_eco,power_mw,140.623
 lammergeier_sfe_eco,setup_slack_ns,0.015764
 lammergeier_sfe_eco,synth_cells,69086
-lammergeier_sfe_eco,timed_endpoints,58751
+lammergeier_sfe_eco,timed_endpoints,58799
 lammergeier_sfe_eco,wire_length_um,591944
 lammergeier_sfe_eco2,bench_latency_cycles,13
 lammergeier_sfe_eco2,bench_symbol_rate_permille,1000

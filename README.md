@@ -22,25 +22,28 @@ the south edge, the keep-out (red) at the north-east corner, standard cells
 shaded by density (fill, decap and taps left out), signal pins in magenta.
 At this scale it is the picture of release 1.0.1, which differs by 48 cells.
 
-**Status: Release 1.1.1.** Release 1.1.1 is release 1.1's layout, cell
-for cell and wire for wire, under ECO 3 (`runs/eco-mend.rst`, run
-eco-mend). ECO 3 mends the derotator's out-of-range index (a signed index
-that a four-state simulator reads as unknown) in a patched copy of the
-frozen RTL (`eco/mend/rtl.patch`), and times the shift links of the 768
+**Status: Release 1.1.1, signed off.** Release 1.1.1 is release 1.1's
+layout, cell for cell and wire for wire, under ECO 3 (`runs/eco-mend.rst`,
+run eco-mend). ECO 3 mends the derotator's out-of-range index (a signed
+index that a four-state simulator reads as unknown) in a patched copy of
+the frozen RTL (`eco/mend/rtl.patch`), and times the shift links of the 768
 flops behind the 48 clock gates (`constraints/shift_clock_gates.sdc`). None
-of those links is short of 5 ps at any corner, so no cell changes. On the
-build of the commit that records run eco-mend (not a clean-checkout `make signoff`), the whole
-`signoff run signoff/lammergeier_sfe_eco3.toml --record` gave
+of those links is short of 5 ps at any corner, so no cell changes. At
+commit 0f21b17, `make -j 3 signoff SIGNOFF_JOBS=8` ran whole, with no step
+by hand, on the build folder that run eco-mend had built from empty, and
+signed off all three configurations under the new shift constraints (run
+signoff-release-1.1.1, `runs/signoff-release-1.1.1.rst`):
 
-    SIGNOFF FAIL lammergeier_sfe_eco3 (not signed off): 29 passed; failed: rebuilt; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS lammergeier_sfe: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS lammergeier_sfe_eco: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS lammergeier_sfe_eco3: 30 passed; not applicable: antenna, levels, faults, record
 
-because it ran while release 1.1's views were still being built. The views
-check alone, run again once they were built, passed (4 of 4; the views
-equal the committed ones byte for byte). Equivalence with the mended copy's
-synthesis and the RTL match with the mended RTL pass, with 0 cells added,
-moved or rerouted. Every own check of `make eco3-own-checks` passed and
-every twin failed as it must. Release 1.1.1 is therefore not yet signed off
-by one whole run: a clean-checkout `make signoff` is the next step (Open).
+and `signoff run signoff/lammergeier_sfe_eco3.toml --release` gave
+`SIGNOFF PASS lammergeier_sfe_eco3: 31 passed; not applicable: antenna,
+levels, faults`. Every own check passed and every twin failed as it must.
+Equivalence with the mended copy's synthesis and the RTL match with the
+mended RTL pass, with 0 cells added, moved or rerouted. That run was not
+from a clean checkout (Open).
 
 **Release 1.1** is commit c006e3b (run signoff-release-1.1): release
 1.0.1's layout with ECO 1, which adds 48 delay cells on the eq_clk to
@@ -55,7 +58,8 @@ sign-off gave
 
 with every own check passing and failing on its bad input. Those runs read
 the shift constraints of that commit, under which the 768 flops behind the
-clock gates had no shift timing. The ECO and its figures before and after
+clock gates had no shift timing; run signoff-release-1.1.1 signed off both
+configurations again with them. The ECO and its figures before and after
 are in `runs/eco-crossing-delay.rst`.
 
 **Release 1.2 is not signed off, and is set aside.** It adds a restart of
@@ -69,7 +73,7 @@ and `eco/restart.mk`, outside `make signoff` and CI; they run as recorded at
 commit 2619717 (`make eco2-signoff`), and do not carry ECO 3's mend.
 
 **Release 1.0.1** is commit baffae6 (run signoff-clean-checkout): the same
-release layout without the ECO. Its figures stand beside release 1.1's
+release layout without the ECO. Its figures stand beside release 1.1.1's
 below, and `make signoff` at any later commit still builds and signs it off
 in `build/flow/`; its abstract and models are kept under `views/1.0/`.
 
@@ -79,15 +83,16 @@ shrank the die to 300.78 x 151.20 um.
 
 ## Targets
 
-Release 1.1.1's figures come from run eco-mend: the whole `signoff run
-signoff/lammergeier_sfe_eco3.toml --record` (`runs/signoff.csv`, rows
-`lammergeier_sfe_eco3`) and the own checks of `make eco3-own-checks` on
-release 1.1's layout, at the commit that records that run. Each equals release 1.1's figure
-of run signoff-release-1.1, whose shift rows did not yet cover the links
-behind the clock gates.
-Release 1.0.1's come from run signoff-clean-checkout (commit baffae6), which
-run signoff-release-1.1 repeated byte for byte in `runs/signoff.csv` (rows
-`lammergeier_sfe`). Slack is sign-off's, from its own extraction.
+Both columns come from run signoff-release-1.1.1 (commit 0f21b17): release
+1.1.1's from the whole `signoff run signoff/lammergeier_sfe_eco3.toml
+--record` (`runs/signoff.csv`, rows `lammergeier_sfe_eco3`) and `make
+eco3-own-checks`, release 1.0.1's from `signoff run
+signoff/lammergeier_sfe.toml --record` (rows `lammergeier_sfe`) and `make
+own-checks`, except release 1.0.1's crossing tolerance, which comes from run
+signoff-clean-checkout (commit baffae6). Release 1.1's figures in the same
+run (rows `lammergeier_sfe_eco`) equal release 1.1.1's. Slack is
+sign-off's, from its own extraction, with the shift mode read through
+`constraints/shift_clock_gates.sdc`.
 
 | Target | Limit | Release 1.1.1 | Release 1.0.1 | State |
 |---|---|---|---|---|
@@ -95,10 +100,10 @@ run signoff-release-1.1 repeated byte for byte in `runs/signoff.csv` (rows
 | Crossing tolerance, eq_clk lead / lag, TT | >= 25 ps each | 60.6 / 67.6 ps | 28.1 / 68.1 ps | met |
 | Crossing tolerance, eq_clk lead / lag, FF | >= 25 ps each | 32.6 / 49.5 ps | 6.3 / 49.9 ps | met in 1.1 |
 | Setup, SS, 5% OCV, func | slack >= 0 | +15.8 ps | +16.7 ps | met |
-| Setup, shift | slack >= 0 | +4.50 ns at SS | +4.50 ns at SS | met |
+| Setup, shift | slack >= 0 | +4.25 ns at SS (scan_enable into a clock gate) | +4.24 ns at SS (the same) | met |
 | Hold, func, SS / TT / FF | slack >= 0 | +21.2 / +12.9 / +4.8 ps | +20.8 / +12.9 / +5.0 ps | met |
-| Hold, shift, SS / TT / FF | slack >= 0, every scan link | +8.9 / +6.1 / +4.8 ps over every scan link, the 885 links into and out of the flops behind the clock gates included (+32.5 / +17.5 / +8.1 ps), and scan_enable into the gates (+728.8 / +559.1 / +469.3 ps) | +8.8 / +6.0 / +5.0 ps, read again with the gated links (+32.7 / +17.7 / +8.2 ps) by ECO 3's hold stage on sign-off's extraction | met |
-| Hold at TT, own script | slack >= 0, every SI pin timed | func +12.9 ps, shift +6.1 ps, 0 of 13,851 SI pins untimed | func +12.9 ps, shift +6.0 ps (before the gated links were timed) | met |
+| Hold, shift, SS / TT / FF | slack >= 0, every scan link | +8.9 / +6.1 / +4.8 ps over every scan link, the 885 links into and out of the flops behind the clock gates included (+32.5 / +17.5 / +8.1 ps), and scan_enable into the gates (+728.8 / +559.1 / +469.3 ps) | +8.8 / +6.0 / +5.0 ps over every scan link, the gated links included (+32.7 / +17.7 / +8.2 ps by ECO 3's hold stage) | met |
+| Hold at TT, own script | slack >= 0, every SI pin timed | func +12.9 ps, shift +6.1 ps, 0 of 13,851 SI pins untimed | func +12.9 ps, shift +6.0 ps, 0 of 13,851 SI pins untimed | met |
 | Hold and delay cells | <= 10% of standard-cell area | 5.03% (7,906 cells, 576.3 um2): SRAM pins 2.49%, scan shift 2.21%, same-domain functional paths 0.29%, domain crossing 0.05% (73 cells, the ECO's 48 among them) | 5.01% (7,858 cells, 572.8 um2), domain crossing 0.02% | met |
 | Skew, core_clk, SS / TT / FF | <= 80 ps, every sink | 76.2 / 72.4 / 72.4 ps | 76.6 / 72.7 / 72.6 ps | met |
 | Skew, eq_clk, SS / TT / FF | <= 80 ps | 39.1 / 35.4 / 33.5 ps | 39.1 / 35.4 / 33.5 ps | met |
@@ -146,9 +151,9 @@ the same; the models differ by at most 1.1 ps on an arc. They are written by
 `flow/abstract.tcl`, `flow/views.tcl` and `flow/views_merge.tcl`. The
 integration notes (`doc/integration.rst`) give the outline, pins, keep-out,
 clock and reset requirements with the crossing tolerance, scan, power and
-what each chip-level SDC changes, each with its figure and run; run
-signoff-release-1.1 compares release 1.1's models with its layout on
-sign-off's extraction.
+what each chip-level SDC changes, each with its figure and run; runs
+signoff-release-1.1 and signoff-release-1.1.1 compare release 1.1's models
+with its layout on sign-off's extraction (largest difference 1.3 ps).
 
 ## Tools
 
@@ -235,7 +240,10 @@ any corner on sign-off's extraction of release 1.1, the whole sign-off of
 against the mended copy with the four-state run under traffic and its twin
 on the frozen RTL (`make eco3-own-checks`, timing on sign-off's extraction).
 Release 1.0.1 alone is `make signoff` at commit baffae6, and release 1.1 at
-commit c006e3b. `make picture` redraws `doc/layout.png` from the ECO
+commit c006e3b. ECO 1's and ECO 3's stages copy sign-off's extraction only
+when it differs beyond its date line (`eco/spef_same.sh`), so `make signoff`
+run again on the same build redoes the sign-off runs and checks but no
+layout stage. `make picture` redraws `doc/layout.png` from the ECO
 layout.
 
 Flow notes:
@@ -260,19 +268,12 @@ Flow notes:
 
 ## Open
 
-- Release 1.1.1 has not had one whole clean-checkout `make signoff`. Run
-  eco-mend built release 1.0.1 and ECO 1 from scratch with the committed
-  scripts, but the release's own sign-off run was stopped to give ECO 1's
-  detailed route the memory (a first route run was killed for lack of it),
-  so the configurations of releases 1.0.1 and 1.1 were not run again in full
-  under the new shift constraints; their shift hold with the gated links is
-  known from ECO 3's hold stage (1.0.1) and from ECO 3's sign-off on the
-  same layout (1.1). The views check of release 1.1.1 passed in a run of
-  its own, after the whole run had read the views while they were built.
-- A sign-off run writes its extraction afresh, with a new date line, and
-  ECO 1's stage copies the release's extraction whenever its content
-  differs, so a second sign-off of the release makes `make` redo ECO 1's
-  route. `make signoff` runs that sign-off once.
+- Release 1.1.1's whole `make signoff` (run signoff-release-1.1.1) ran on
+  the build folder of run eco-mend, which had built release 1.0.1 and ECO 1
+  from empty with scripts that commit 0f21b17 leaves unchanged for those
+  stages; it redid no layout stage. A clean-checkout `make signoff` of
+  commit 0f21b17 was not run: on this machine (15 cores at 2 GHz) it would
+  take about six hours.
 - The reference model stops on an extra symbol whose phase lies below the
   window after the clamp, where the specification and the RTL interpolate
   at p = 0.
