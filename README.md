@@ -90,7 +90,8 @@ eco3-own-checks`, release 1.0.1's from `signoff run
 signoff/lammergeier_sfe.toml --record` (rows `lammergeier_sfe`) and `make
 own-checks`, except release 1.0.1's crossing tolerance, which comes from run
 signoff-clean-checkout (commit baffae6). Release 1.1's figures in the same
-run (rows `lammergeier_sfe_eco`) equal release 1.1.1's. Slack is
+run (rows `lammergeier_sfe_eco`) equal release 1.1.1's, but for the
+synthesis cell count (69,086, the frozen RTL's). Slack is
 sign-off's, from its own extraction, with the shift mode read through
 `constraints/shift_clock_gates.sdc`.
 
