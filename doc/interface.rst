@@ -311,9 +311,13 @@ Requests that meet
      - apb_pready stays low until the earlier transfer ends, then the
        snapshot is taken
    * - APPLY, CLEAR or a DROP read while CORE_RESET reads 1
-     - completes at once; APPLY and CLEAR do nothing, DROP reads zero. A
-       transfer already waiting when CORE_RESET rises completes then. A DROP
-       read returns zero, or the count if its snapshot returned first
+     - completes at once; APPLY and CLEAR do nothing (the load after the
+       core reset applies the staging registers), DROP reads zero. A transfer
+       already waiting when CORE_RESET rises completes then; a DROP read among
+       them returns zero, or the count if its snapshot returned first, or, where
+       the core reset meets the capture of the snapshot, the count with any
+       of its bits cleared. The APB side sees a core reset only when
+       CORE_RESET reads 1, a few apb_clk cycles after rst_core_n falls
    * - two decisions for one channel before its next sample
      - both are added into the channel's phase-error entry
    * - a decision in the cycle that the channel's entry is consumed

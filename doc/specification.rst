@@ -475,9 +475,6 @@ Reset behaviour
        operation whose sample is registered eight edges before the load reads
        them on both sides of it. Its lock and unlock tests then each give the
        result of either the old or the new value
-   * - APPLY or a snapshot read while the core is in reset
-     - the access completes at once: APPLY does nothing (the load after the
-       core reset applies the staging registers), a DROP read returns zero
 
 Channel restart
 ===============
