@@ -19,8 +19,11 @@ Figures measured on a layout are followed by the run that measured them, in
 brackets: [signoff-release-1.1] is ``make signoff`` from a clean checkout of
 commit c006e3b, which signs off both layouts and compares release 1.1's
 views with its layout on sign-off's extraction. [signoff-release-1.1.1] is
-``make signoff`` at commit 0f21b17, which signs off releases 1.0.1, 1.1 and
-1.1.1 with the shift links behind the clock gates timed. [signoff-seventh-pass] is
+``make signoff`` at commit 0f21b17, which passes releases 1.0.1, 1.1 and
+1.1.1 with the shift links behind the clock gates timed, but on a build
+folder that an earlier run had built, redoing no layout stage; release
+1.1.1 is not signed off until a ``make signoff`` from a clean checkout
+passes. [signoff-seventh-pass] is
 the sign-off run on the layout of release 1.0 (commit c7d25de), and
 [views-seventh-pass] the views of that layout and their comparison with it;
 they stand for release 1.1 where the ECO cannot change them (outline, pins,

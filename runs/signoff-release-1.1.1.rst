@@ -24,8 +24,9 @@ committed ones byte for byte. Between the scripts that built it and commit
 so ``make`` redid no layout stage. It redid the hold-cell reports of both
 views folders, which run every time, and every own check and sign-off run. This is not a clean-checkout run: on this machine (15 cores
 at 2 GHz) the release flow alone took about three hours in run eco-mend,
-and a whole clean-checkout ``make signoff`` would take about six, which did
-not fit the session.
+and a whole clean-checkout ``make signoff`` takes about eight (about three
+for release 1.0.1, one to two for ECO 1's layout, and this run's 223
+minutes), which does not fit a session.
 
 Commit 0f21b17 also makes ECO 1's and ECO 3's stages copy sign-off's
 extraction only when it differs from the copy they hold beyond the SPEF's

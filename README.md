@@ -22,17 +22,23 @@ the south edge, the keep-out (red) at the north-east corner, standard cells
 shaded by density (fill, decap and taps left out), signal pins in magenta.
 At this scale it is the picture of release 1.0.1, which differs by 48 cells.
 
-**Status: Release 1.1.1, signed off.** Release 1.1.1 is release 1.1's
-layout, cell for cell and wire for wire, under ECO 3 (`runs/eco-mend.rst`,
-run eco-mend). ECO 3 mends the derotator's out-of-range index (a signed
-index that a four-state simulator reads as unknown) in a patched copy of
-the frozen RTL (`eco/mend/rtl.patch`), and times the shift links of the 768
-flops behind the 48 clock gates (`constraints/shift_clock_gates.sdc`). None
-of those links is short of 5 ps at any corner, so no cell changes. At
-commit 0f21b17, `make -j 3 signoff SIGNOFF_JOBS=8` ran whole, with no step
-by hand, on the build folder that run eco-mend had built from empty, and
-signed off all three configurations under the new shift constraints (run
-signoff-release-1.1.1, `runs/signoff-release-1.1.1.rst`):
+**Status: Release 1.1.1 is not signed off** until one `make signoff` from
+a clean checkout, with an empty build folder, passes; that run has not been
+made (`signoff/pending`, row eco3-release, and Open). The last release
+signed off by such a run is release 1.1 (commit c006e3b, below).
+
+Release 1.1.1 is release 1.1's layout, cell for cell and wire for wire,
+under ECO 3 (`runs/eco-mend.rst`, run eco-mend). ECO 3 mends the
+derotator's out-of-range index (a signed index that a four-state simulator
+reads as unknown) in a patched copy of the frozen RTL
+(`eco/mend/rtl.patch`), and times the shift links of the 768 flops behind
+the 48 clock gates (`constraints/shift_clock_gates.sdc`). None of those
+links is short of 5 ps at any corner, so no cell changes. At commit
+0f21b17, `make -j 3 signoff SIGNOFF_JOBS=8` ran whole, with no step by
+hand, on the build folder that run eco-mend had built from empty; it redid
+no layout stage, so it is not the clean-checkout run that sign-off asks
+for. It passed all three configurations under the new shift constraints
+(run signoff-release-1.1.1, `runs/signoff-release-1.1.1.rst`):
 
     SIGNOFF PASS lammergeier_sfe: 29 passed; not applicable: frozen, antenna, levels, faults, record
     SIGNOFF PASS lammergeier_sfe_eco: 30 passed; not applicable: antenna, levels, faults, record
@@ -42,8 +48,7 @@ and `signoff run signoff/lammergeier_sfe_eco3.toml --release` gave
 `SIGNOFF PASS lammergeier_sfe_eco3: 31 passed; not applicable: antenna,
 levels, faults`. Every own check passed and every twin failed as it must.
 Equivalence with the mended copy's synthesis and the RTL match with the
-mended RTL pass, with 0 cells added, moved or rerouted. That run was not
-from a clean checkout (Open).
+mended RTL pass, with 0 cells added, moved or rerouted.
 
 **Release 1.1** is commit c006e3b (run signoff-release-1.1): release
 1.0.1's layout with ECO 1, which adds 48 delay cells on the eq_clk to
@@ -83,7 +88,8 @@ shrank the die to 300.78 x 151.20 um.
 
 ## Targets
 
-Both columns come from run signoff-release-1.1.1 (commit 0f21b17): release
+Both columns come from run signoff-release-1.1.1 (commit 0f21b17, not a
+clean checkout): release
 1.1.1's from the whole `signoff run signoff/lammergeier_sfe_eco3.toml
 --record` (`runs/signoff.csv`, rows `lammergeier_sfe_eco3`) and `make
 eco3-own-checks`, release 1.0.1's from `signoff run
@@ -138,7 +144,8 @@ sign-off's, from its own extraction, with the shift mode read through
 
 The hand-off is release 1.1.1's, whose layout and views are release 1.1's
 and whose chip-level shift constraints now time the links behind the clock
-gates. `make eco-views` (which `make signoff` runs) builds it into
+gates; it is not signed off until its clean-checkout `make signoff`
+passes (Status). `make eco-views` (which `make signoff` runs) builds it into
 `build/eco/views/` from the ECO layout, and `make views` builds
 release 1.0.1's into `build/flow/views/` from the release layout: the GDS with
 the macros merged, the LEF abstract, Liberty timing models at SS, TT and FF
@@ -269,12 +276,14 @@ Flow notes:
 
 ## Open
 
-- Release 1.1.1's whole `make signoff` (run signoff-release-1.1.1) ran on
-  the build folder of run eco-mend, which had built release 1.0.1 and ECO 1
-  from empty with scripts that commit 0f21b17 leaves unchanged for those
-  stages; it redid no layout stage. A clean-checkout `make signoff` of
-  commit 0f21b17 was not run: on this machine (15 cores at 2 GHz) it would
-  take about six hours.
+- Release 1.1.1 is not signed off: no `make signoff` from a clean
+  checkout has been run on it. Its whole `make signoff` (run
+  signoff-release-1.1.1) ran on the build folder of run eco-mend, which had
+  built release 1.0.1 and ECO 1 from empty with scripts that commit 0f21b17
+  leaves unchanged for those stages; it redid no layout stage. On this
+  machine (15 cores at 2 GHz) the clean-checkout run takes about eight
+  hours: about three for release 1.0.1 to GDS and views, one to two for ECO
+  1's layout, and the 223 minutes of run signoff-release-1.1.1.
 - The reference model stops on an extra symbol whose phase lies below the
   window after the clamp, where the specification and the RTL interpolate
   at p = 0.
