@@ -282,8 +282,14 @@ Flow notes:
   built release 1.0.1 and ECO 1 from empty with scripts that commit 0f21b17
   leaves unchanged for those stages; it redid no layout stage. On this
   machine (15 cores at 2 GHz) the clean-checkout run takes about eight
-  hours: about three for release 1.0.1 to GDS and views, one to two for ECO
-  1's layout, and the 223 minutes of run signoff-release-1.1.1.
+  hours. One was started at commit 9b6da72 with an empty build folder
+  (`make -j 3 signoff SIGNOFF_JOBS=8`): release 1.0.1 reached GDS and views
+  in 3 h 10 min, its own checks passed, and its sign-off gave `SIGNOFF PASS
+  lammergeier_sfe: 28 passed; not applicable: lock, frozen, antenna,
+  levels, faults, record` (lock is not applicable in a folder outside the
+  project's own). It was stopped after 5 h 36 min, in ECO 1's second
+  detailed route, since the whole run does not fit a session; ECO 1's and
+  ECO 3's sign-off were not reached.
 - The reference model stops on an extra symbol whose phase lies below the
   window after the clamp, where the specification and the RTL interpolate
   at p = 0.
